@@ -658,8 +658,17 @@ module llc_dir
   end
 
   // CHECKS
+  // Registers start at random in gate-level runs, so the checks start once a reset has been seen.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (!(lookup_alloc && !lookup_ready));
       assert (!(evict_alloc && !evict_ready));
       assert (!(lookup_alloc && evict_alloc && lookup_entry == evict_entry));

@@ -387,8 +387,17 @@ module llc_dpath
   end
 
   // CHECKS
+  // Registers start at random in gate-level runs, so the checks start once a reset has been seen.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (!(core_first && !buffer_free[landing_choice]));
       assert (!(core_first && land_used[data_ticket]));
       assert (!((fill_take || evict_take) && !buffer_free[free_buffer]));

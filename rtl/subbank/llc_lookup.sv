@@ -632,8 +632,17 @@ module llc_lookup
   assign hit_event = u_accept && u_hit && !u_putm;
 
   // CHECKS
+  // Registers start at random in gate-level runs, so the checks start once a reset has been seen.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (!(r_queue && count == 3'd4 && !pop));
       assert (!(c_valid && u_valid));
       assert (!(c_valid && ((c_hit & (c_hit - 4'd1)) != 4'd0) && ((c_hit & ~c_reserved) != 4'd0)));

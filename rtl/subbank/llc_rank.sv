@@ -86,8 +86,17 @@ module llc_rank
   end
 
   // CHECKS
+  // Registers start at random in gate-level runs, so the checks start once a reset has been seen.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && stage_valid) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset && stage_valid) begin
       assert (best_key[KEY_W-1]);
     end
   end

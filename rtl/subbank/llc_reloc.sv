@@ -376,8 +376,17 @@ module llc_reloc
   end
 
   // CHECKS
+  // Registers start at random in gate-level runs, so the checks start once a reset has been seen.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (!(start && state != IDLE));
       assert (!(move_p1 && move_p2));
     end

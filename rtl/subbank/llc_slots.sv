@@ -48,8 +48,17 @@ module llc_slots (
   assign cleared = |walk_clear | txn_clear;
 
   // CHECKS
+  // Registers start at random in gate-level runs, so the checks start once a reset has been seen.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert ((set_mask & reserved) == '0);
       assert ((clear_mask & ~reserved) == '0);
       assert ((set_mask & clear_mask) == '0);

@@ -945,8 +945,17 @@ module llc_subbank
   end
 
   // CHECKS
+  // Registers start at random in gate-level runs, so the checks start once a reset has been seen.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       for (int w = 0; w < 4; w++) begin
         assert ($countones({init_writing, lk_tag_ce[w], wk_read[w], rl_tag_ce[w], dr_tag_ce[w]}) <= 1);
         assert ($countones({init_writing, lk_meta_ce[w], wk_read[w], rl_meta_ce[w], dr_meta_ce[w], ag_meta_ce[w]}) <= 1);
