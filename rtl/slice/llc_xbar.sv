@@ -81,7 +81,8 @@ module llc_xbar
   for (genvar b = 0; b < BANKS; b++) begin : g_buffer
     logic              wait_here;
     logic              captured_here;
-    logic [HDR_W-1:0]  hdr_here;
+    logic              put_ack_here;
+    logic [HDR_W-3:0]  hdr_here;
     logic [FLIT_W-1:0] flit_0_here;
     logic [FLIT_W-1:0] flit_1_here;
     logic              take_0;
@@ -96,15 +97,18 @@ module llc_xbar
       if (!rst_n) begin
         wait_here <= 1'b0;
         captured_here <= 1'b0;
+        put_ack_here <= 1'b0;
       end else if (grant[b]) begin
         wait_here <= 1'b0;
         captured_here <= 1'b0;
+        put_ack_here <= 1'b0;
       end else begin
         if (ret_next[b]) begin
           wait_here <= 1'b1;
         end
         if (take_0) begin
           captured_here <= 1'b1;
+          put_ack_here <= (ret_op[b] == RET_PUT_ACK);
         end
       end
     end
@@ -124,7 +128,8 @@ module llc_xbar
     );
 
     always_ff @(posedge clk_0) begin
-      hdr_here <= {ret_op[b], ret_core[b], ret_hi[b], ret_idx[b]};
+      // ret_op is DataS, DataM or PutAck (1 to 3), so the buffer keeps its low two bits, which the partition drives.
+      hdr_here <= {ret_op[b][1:0], ret_core[b], ret_hi[b], ret_idx[b]};
       flit_0_here <= ret_data[b];
     end
 
@@ -134,10 +139,12 @@ module llc_xbar
 
     assign waiting[b] = wait_here;
     assign captured[b] = captured_here;
-    assign held_hdr[b] = hdr_here;
+    assign held_hdr[b] = {2'b00, hdr_here};
     assign held_flit_0[b] = flit_0_here;
     assign held_flit_1[b] = flit_1_here;
-    assign held_put_ack[b] = (hdr_here[HDR_W-1 -: 4] == RET_PUT_ACK);
+    // Set with captured_here from the same op bits that hdr_here takes, so it equals a decode of the held header
+    // without the header's wires: the decode's gate sat with the partition's registers and took a round trip there.
+    assign held_put_ack[b] = put_ack_here;
   end
 
   // ARBITRATION
