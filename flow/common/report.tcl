@@ -1,7 +1,7 @@
 # CELL MIX
 # Counts by kind from a list of master names, in Yosys or OpenROAD alike.
 proc cell_mix {masters} {
-  set mix [dict create cells 0 buffers 0 ties 0 taps 0 flops 0 scan_flops 0 clock_gates 0 macros 0 slvt 0 lvt 0 rvt 0]
+  set mix [dict create cells 0 buffers 0 ties 0 taps 0 fillers 0 flops 0 scan_flops 0 clock_gates 0 macros 0 slvt 0 lvt 0 rvt 0]
   foreach master $masters {
     if {![string match *_ASAP7_75t_* $master]} {
       dict incr mix macros
@@ -13,6 +13,10 @@ proc cell_mix {masters} {
     }
     if {[string match TIE* $master]} {
       dict incr mix ties
+      continue
+    }
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+      dict incr mix fillers
       continue
     }
     dict incr mix cells
@@ -35,9 +39,9 @@ proc write_cell_mix {mix area file} {
   set cells [dict get $mix cells]
   set slvt_pct [expr {$cells ? 100.0 * [dict get $mix slvt] / $cells : 0.0}]
   set handle [open $file w]
-  puts $handle [format "%-28s %10d" "cells (no ties or taps)" $cells]
+  puts $handle [format "%-28s %10d" "cells (no ties, taps or fill)" $cells]
   puts $handle [format "%-28s %10d" "cells without buffers" [expr {$cells - [dict get $mix buffers]}]]
-  foreach key {buffers flops scan_flops clock_gates ties taps macros lvt rvt slvt} {
+  foreach key {buffers flops scan_flops clock_gates ties taps fillers macros lvt rvt slvt} {
     puts $handle [format "%-28s %10d" $key [dict get $mix $key]]
   }
   puts $handle [format "%-28s %10.1f" "slvt share (%)" $slvt_pct]

@@ -25,9 +25,20 @@ hierarchy -check -top $level
 chformal -remove
 
 # GENERIC SYNTHESIS
-synth -top $level -flatten -run :fine
-opt -purge
-synth -top $level -run fine:check
+# State machines keep their RTL encoding (-nofsm), and -keepdc keeps every register whose start value is unknown,
+# so that no register is merged with an equal one or tied to a constant. The sign-off comparison with the RTL pairs
+# registers by name, and recoded, merged or tied registers leave it undecided. The fine stage is synth's, with -keepdc.
+synth -top $level -flatten -nofsm -run :fine
+opt -purge -keepdc
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+check
 
 # Flops are named after the register bit they hold, so that equivalence pairs them without guessing.
 splitnets
