@@ -33,6 +33,13 @@ if {$mode in {func capture}} {
     create_generated_clock -name shift_ph$k -source [get_ports test_clk] \
       -edges [list $first [expr {$first + 4}] [expr {$first + 8}]] $gate_output
   }
+  # The hclk domain shifts on phase 0 through its own mux and a tree far shorter than group 0's. As a clock of its
+  # own, its port registers are judged against its own mean arrival, as they are against hclk's in func.
+  set ahb_mux_output [get_pins -of_objects [get_nets ahb_clk] -filter "direction == output"]
+  if {[llength $ahb_mux_output] != 1} {
+    error "llc_slice.sdc: [llength $ahb_mux_output] drivers of ahb_clk"
+  }
+  create_generated_clock -name shift_ahb -combinational -source [get_pins [format $phase_gate 0]/GCLK] $ahb_mux_output
 }
 
 set_clock_uncertainty -setup 40 [all_clocks]
@@ -75,6 +82,26 @@ foreach reset {rst_n hresetn} {
   set_max_delay 1250 -ignore_clock_latency -from [get_ports $reset]
   # Asynchronous pin: no hold relation to any clock.
   set_false_path -hold -from [get_ports $reset]
+}
+switch $mode {
+  capture {
+    # The tester drives the reset pins as pattern data before the capture pulses and strobes the outputs after
+    # them, at its own rate, so the reset pins' combinational paths to outputs (ahb_hreadyout through the
+    # test-mode reset bypass) are not at-speed paths.
+    set_false_path -from [get_ports {rst_n hresetn}] -to [all_outputs]
+  }
+  shift {
+    # The test procedure (test chapter, Test procedure) holds both reset pins released while scan_en is high.
+    set_false_path -from [get_ports {rst_n hresetn}]
+    # Every scan flop of the top loads SI while scan_en is high, and the kit's scan flop Liberty has no SE
+    # condition on its D checks, so these checks guard no state in shift. make scan-in-proof shows on the top's
+    # netlist that the SE pin of every scan flop is buffered from scan_en. Flops outside the chains (phase
+    # generator, reset synchronizers) are plain flops and keep their checks.
+    set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+    if {[llength $scan_flops] > 0} {
+      set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    }
+  }
 }
 
 if {$mode in {func capture}} {
@@ -136,8 +163,9 @@ if {$mode in {func capture}} {
 } else {
   # SHIFT PORTS
   # Every chain starts in phase 0, chain 0 in its top segment and the others in u_bank_0, and ends in u_bank_5
-  # on phase 3. Every other port is timed against the phase of the spine unit behind it: intake, crossbar and
-  # the AHB side on group 0, snoop and memory interface on group 3. The first pattern that matches a port decides.
+  # on phase 3. Every other port is timed against the phase of the spine unit behind it: intake and crossbar on
+  # group 0, the AHB side on shift_ahb, snoop and memory interface on group 3. The first pattern that matches a
+  # port decides.
   set first_phase [at_mean_arrival shift_ph0]
   set last_phase [at_mean_arrival shift_ph3]
   set_input_delay {*}$first_phase -max 3200 [get_ports scan_in*]
@@ -145,9 +173,9 @@ if {$mode in {func capture}} {
   set_output_delay {*}$last_phase -max 3200 [get_ports scan_out*]
   set_output_delay {*}$last_phase -min 0 [get_ports scan_out*]
 
-  set port_phases {mesh_snp_* 3 mesh_* 0 ahb_* 0 mem_* 3}
-  set inputs {0 {} 3 {}}
-  set outputs {0 {} 3 {}}
+  set port_phases {mesh_snp_* 3 mesh_* 0 ahb_* ahb mem_* 3}
+  set inputs {0 {} 3 {} ahb {}}
+  set outputs {0 {} 3 {} ahb {}}
   foreach port [get_ports {mesh_* ahb_* mem_*}] {
     set name [get_full_name $port]
     foreach {pattern phase} $port_phases {
@@ -159,8 +187,8 @@ if {$mode in {func capture}} {
       dict lappend outputs $phase $port
     }
   }
-  foreach phase {0 3} {
-    set outside [at_mean_arrival shift_ph$phase]
+  foreach phase {0 3 ahb} {
+    set outside [at_mean_arrival [expr {$phase eq "ahb" ? "shift_ahb" : "shift_ph$phase"}]]
     set_input_delay {*}$outside -max 3200 [dict get $inputs $phase]
     set_input_delay {*}$outside -min 0 [dict get $inputs $phase]
     set_output_delay {*}$outside -max 3200 [dict get $outputs $phase]

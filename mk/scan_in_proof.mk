@@ -20,3 +20,15 @@ scan-in-proof:
 # Passes only if the proof fails, for the planted reason, on each bad netlist and passes the good one.
 scan-in-proof-selftest:
 	@WORK_DIR=$(SCAN_IN_PROOF_BUILD)/selftest tests/cases/scan_in_proof/selftest.sh $(SCAN_IN_PROOF_LIBS)
+
+# SCAN ENABLE PROOF
+# The top's scan flops must all take SE from scan_en through buffers alone. The false path to their D pins in
+# shift mode (constraints/llc_slice.sdc) rests on this proof.
+SCAN_ENABLE_PROOF_NETLIST ?= build/llc_slice/final.v
+SCAN_ENABLE_PROOF_PARTITION_LIB ?= build/llc_subbank/views/llc_subbank_tt.lib
+
+.PHONY: scan-enable-proof
+scan-enable-proof:
+	@mkdir -p $(SCAN_IN_PROOF_BUILD)
+	@set -o pipefail; python3 scripts/scan_in_proof.py $(SCAN_ENABLE_PROOF_NETLIST) --top llc_slice --scan-enables \
+	  --liberty $(SCAN_IN_PROOF_LIBS) $(SCAN_ENABLE_PROOF_PARTITION_LIB) | tee $(SCAN_IN_PROOF_BUILD)/scan_enables.txt

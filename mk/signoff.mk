@@ -17,7 +17,7 @@ signoff: deps
 	done; \
 	signoff run signoff/llc_subbank.toml || failed="$$failed llc_subbank"; \
 	signoff run signoff/llc_slice.toml || failed="$$failed llc_slice"; \
-	for step in floorplan-final scan-sim scan-in-proof xcheck flat-timing shift-ir handoff; do \
+	for step in floorplan-final scan-sim scan-in-proof scan-enable-proof xcheck flat-timing shift-ir handoff; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -484,6 +484,33 @@ class ProofError(Exception):
     pass
 
 
+def prove_scan_enables(netlist, cells, proof):
+    """Failures, and the buffer depths from scan_en, for the SE pin of every scan flop of the module."""
+    failures, depths = [], []
+    for instance, cell in sorted(netlist.cells.items()):
+        # Tap and fill cells connect to nothing in the netlist and cannot hold state.
+        if cell == "assign" or not netlist.pins.get(instance):
+            continue
+        if cell not in cells:
+            failures.append("cell %s of %s is in no Liberty file read" % (cell, instance))
+            continue
+        library = cells[cell]
+        is_scan_flop = library.state == "ff" and "SE" in library.directions and "SI" in library.directions
+        if is_scan_flop != cell.startswith("SDF"):
+            failures.append("%s (%s) is %sa flop with SE and SI, against its name" % (
+                instance, cell, "" if is_scan_flop else "not "))
+            continue
+        if not is_scan_flop:
+            continue
+        try:
+            depths.append(proof.scan_enable_depth(instance))
+        except (ProofError, ValueError) as error:
+            failures.append(str(error))
+    if not depths and not failures:
+        failures.append("the module has no scan flops")
+    return failures, depths
+
+
 def span(values):
     return "%d" % values[0] if min(values) == max(values) else "%d to %d" % (min(values), max(values))
 
@@ -493,6 +520,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--top", default="llc_subbank")
+    parser.add_argument("--scan-enables", action="store_true",
+                        help="prove instead that the SE pin of every scan flop (every SDF* cell) is buffered "
+                             "from scan_en")
     arguments = parser.parse_args()
 
     try:
@@ -502,6 +532,25 @@ def main():
         print("FAIL %s" % error)
         print("SCAN_IN PROOF FAIL: the netlist or the Liberty could not be read")
         return 1
+
+    if arguments.scan_enables:
+        proof = Proof(netlist, cells)
+        if netlist.ports.get("scan_en") != "input":
+            failures, depths = ["%s has no input port scan_en" % arguments.top], []
+        else:
+            failures, depths = prove_scan_enables(netlist, cells, proof)
+        statement = proof.unparsed_on_proof()
+        if statement:
+            failures.append("unparsed statement on the nets of the proof: %s" % statement)
+        for failure in failures:
+            print("FAIL %s" % failure)
+        if failures:
+            print("SCAN ENABLE PROOF FAIL: %d failures, %d scan flops proved" % (len(failures), len(depths)))
+            return 1
+        print("scan flops %d, buffers from scan_en to SE %s" % (len(depths), span(depths)))
+        print("SCAN ENABLE PROOF PASS: the SE pin of every scan flop of %s is buffered from scan_en, so with "
+              "scan_en at 1 every one of them loads SI and its D pin changes no state." % arguments.top)
+        return 0
 
     failures = []
     ports = netlist.bits("scan_in")[::-1] if netlist.ports.get("scan_in") == "input" else []
