@@ -92,17 +92,20 @@ set meta_offset 10.0
 set walk_x0 [expr {($core_x0 + $core_x1 - $walk_width) / 2}]
 set walk_x1 [expr {$walk_x0 + $walk_width}]
 
-# The stacks start just above the boundary band and end 2.2 um below the data macros.
+# The stacks start just above the boundary band and the metas end 2.2 um below the data macros. The upper tag of
+# each pair stands about 1 um above the lower one, on the M4 tracks: abutting, the wire to its lowest pin came within
+# M4 spacing of the lower tag's top edge (two routing markers that rerouting did not remove).
 set stack_y 8.1
 set meta_y [expr {$stack_y + 2 * $tag_height}]
+set upper_tag_y [on_track_below [expr {$stack_y + $tag_height + 1.1}] fakeram7_64x28 MY]
 
 place_macro -macro_name [lindex $tag 0] -orientation MY -location [list [expr {$walk_x0 - $tag_width}] $stack_y]
-place_macro -macro_name [lindex $tag 1] -orientation MY -location [list [expr {$walk_x0 - $tag_width}] [expr {$stack_y + $tag_height}]]
+place_macro -macro_name [lindex $tag 1] -orientation MY -location [list [expr {$walk_x0 - $tag_width}] $upper_tag_y]
 place_macro -macro_name [lindex $meta 0] -orientation MY -location [list [expr {$walk_x0 + $meta_offset}] $meta_y]
 place_macro -macro_name [lindex $meta 1] -orientation MY -location [list [expr {$walk_x0 + $meta_offset}] [expr {$meta_y + $meta_height}]]
 
 place_macro -macro_name [lindex $tag 2] -orientation R0 -location [list $walk_x1 $stack_y]
-place_macro -macro_name [lindex $tag 3] -orientation R0 -location [list $walk_x1 [expr {$stack_y + $tag_height}]]
+place_macro -macro_name [lindex $tag 3] -orientation R0 -location [list $walk_x1 $upper_tag_y]
 place_macro -macro_name [lindex $meta 2] -orientation R0 -location [list [expr {$walk_x1 - $meta_offset - $meta_width}] $meta_y]
 place_macro -macro_name [lindex $meta 3] -orientation R0 -location [list [expr {$walk_x1 - $meta_offset - $meta_width}] [expr {$meta_y + $meta_height}]]
 
