@@ -140,6 +140,14 @@ In shift, every ``scan_in`` is timed against ``shift_ph0`` and every ``scan_out`
 
 In ``func`` and ``capture`` the lockup latches still drive the partitions' ``scan_in`` pins, and the partition's timing view checks setup and hold there. With ``scan_en`` held low, the flop behind each of those pins loads D, so these paths guard no state and ``constraints/llc_slice_scan.sdc`` makes them false in both modes. ``make scan-in-proof`` checks the premise on the partition's netlist: each ``scan_in`` reaches only SI pins of scan flops, through buffers, and each of those flops takes its SE from ``scan_en`` through buffers alone.
 
+Three more exceptions in ``constraints/llc_slice.sdc`` follow from the test procedure:
+
+- In ``shift`` the D checks of the top's scan flops are false paths. With ``scan_en`` high every scan flop loads SI, but the kit's scan flop Liberty puts no SE condition on its D checks, so without the exception hold from the ``hclk`` domain into group 0 reads several hundred picoseconds short on D pins that no shift edge loads. ``make scan-enable-proof`` checks the premise on the top's netlist: the SE pin of every scan flop takes ``scan_en`` through buffers alone. The phase generator and the reset synchronizers are plain flops and keep their checks.
+- In ``shift`` both reset pins are false paths, since they stay released while ``scan_en`` is high.
+- In ``capture`` the reset pins' paths to outputs are false paths: the tester applies the reset pins before the capture pulses and strobes the outputs after them, at its own rate. In test mode ``hresetn`` reaches ``ahb_hreadyout`` through the reset bypass.
+
+In ``shift`` the ``hclk`` domain's tree, behind its own mux, is far shorter than group 0's. ``shift_ahb`` is a combinational generated clock on that mux's output, so the AHB ports are timed against the AHB registers' own mean arrival, as they are against ``hclk``'s in ``func``. Its paths to group 0 are timed as synchronous, and the chain crosses on ``scan_ahb_lockup``.
+
 In RTL the top segment of chain ``k`` is a wire from link ``2k - 1`` (from ``scan_in[0]`` for chain 0) to link ``2k``. Scan insertion in the flow builds top chain ``k`` from the flops of group ``k`` in front of the D input of link ``2k``. The ``hclk`` domain's flops lead top chain 0, with a lockup latch on their own clock at the crossing into group 0. The flops of the phase generator and of ``llc_reset_sync`` stay out of every chain.
 
 Instances

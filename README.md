@@ -53,6 +53,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
+| `make scan-enable-proof` | the netlist proof behind the shift-mode false paths to the D pins of the top's scan flops |
 | `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF; static IR drop in shift per 2 ns window |
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, constraints by mode, pin order, chain and phase maps) in build/handoff |
 | `make model` | the Murphi protocol models (outside CI) |
