@@ -4,10 +4,14 @@ include = "signoff/llc_subbank.limits.toml"
 # "instance": "dut.u_bank_0", once that bench passes.
 design = "designs/llc_subbank.json"
 
+# The partition's build folder. -D build=FOLDER signs off another build of it.
+[vars]
+build = "build/llc_subbank"
+
 [files]
-synth = "build/llc_subbank/1_synth.v"
-odb = "build/llc_subbank/7_final.odb"
-gds = "build/llc_subbank/7_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/7_final.odb"
+gds = "$build/7_final.gds"
 
 # MODES
 [[mode]]
