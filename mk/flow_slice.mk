@@ -13,9 +13,10 @@ SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_PARTITION_VIEWS := $(SLICE_PARTITION_DIR)/llc_subbank.lef $(foreach corner,ss tt ff,$(SLICE_PARTITION_DIR)/llc_subbank_$(corner).lib)
 
 SLICE_FLAVOURS ?= R
-SLICE_STAGE_INPUTS := $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_COMMON) $(SLICE_SDC)
+SLICE_SCAN_SDC := constraints/llc_slice_scan.sdc
+SLICE_STAGE_INPUTS := $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_SCAN_SDC)
 SLICE_ENV := env TMPDIR=/tmp THREADS=$(SLICE_THREADS) LEVEL=llc_slice BUILD_DIR=$(SLICE_BUILD) \
-             PARTITION_DIR=$(SLICE_PARTITION_DIR) SDC_FILE=$(SLICE_SDC)
+             PARTITION_DIR=$(SLICE_PARTITION_DIR) SDC_FILE=$(SLICE_SDC) SCAN_SDC_FILE=$(SLICE_SCAN_SDC)
 # Each stage's log ends with its run time and peak memory.
 SLICE_TIME := /usr/bin/time -f 'stage time %e s, peak memory %M KB'
 

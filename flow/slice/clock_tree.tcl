@@ -222,10 +222,74 @@ rebalance_partitions $build/7_clock_tree_routed.clock.txt
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
-read_mode $sdc_file $FLOW_MODE
+read_flow_sdc
 set_propagated_clock [all_clocks]
 read_route_parasitics 7_clock_tree
 report_stage 7_clock_tree_before_repair
+
+# CLOCK GATE SKEW
+# The tree builder hangs each clock gate on a leaf of its group's tree and builds the tree of its registers below
+# it, so the gate's CLK comes up to 190 ps ahead of its registers, and its enable, launched from the group's mean,
+# loses that much setup. A gate whose enable misses setup by the route margin gets delay buffers in front of CLK,
+# one at a time and at most four, while the enable's hold, the hold at its registers' functional inputs and the
+# setup of paths from its registers keep their margins after another buffer. Phase gates are left alone.
+proc worst_pin_slack {pins kind} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc clock_gate_skew {} {
+  set block [ord::get_db_block]
+  set target $::ROUTE_SETUP_MARGIN
+  # Steps of one buffer with margin, from the balance buffers' delay at SS and FF.
+  set step_ss 40.0
+  set step_ff 25.0
+  set gates 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_phase_gate* [$inst getName]]} continue
+    # Names in the database keep the backslashes of the netlist's escaped names, so they serve as patterns.
+    set name [$inst getName]
+    set enable [get_pins $name/ENA]
+    set registers {}
+    foreach pin [lindex [clock_sinks $inst] 0] {
+      lappend registers [get_cells [file dirname $pin]]
+    }
+    set data_pins {}
+    set launch_pins {}
+    foreach register $registers {
+      # Scan inputs are left out: the hold repair with scan_en free, below, pads them.
+      lappend data_pins {*}[get_pins -of_objects $register \
+        -filter "direction == input && is_clock == 0 && lib_pin_name != SI && lib_pin_name != SE"]
+      lappend launch_pins {*}[get_pins -of_objects $register -filter "direction == output"]
+    }
+    set added 0
+    while {$added < 4} {
+      set setup [get_property $enable slack_max]
+      if {$setup >= $target} break
+      if {[get_property $enable slack_min] - $step_ff < $::HOLD_MARGIN ||
+          [worst_pin_slack $data_pins slack_min] - $step_ff < $::HOLD_MARGIN ||
+          [worst_pin_slack $launch_pins slack_max] - $step_ss < $target} break
+      insert_buffer -buffer_cell $::CLOCK_DELAY_BUFFER -load_pins [get_pins $name/CLK] \
+        -location [delay_location [$inst findITerm CLK] 0] -buffer_name clock_gate_delay -net_name clock_gate_delay_net
+      incr added
+    }
+    if {$added} {
+      incr gates
+      incr buffers $added
+      puts [format "clock_tree: %d delay buffers ahead of %s, enable setup %.1f ps to %.1f ps" $added \
+        [$inst getName] $setup [get_property $enable slack_max]]
+    }
+  }
+  puts "clock_tree: $buffers delay buffers ahead of $gates clock gates"
+}
+clock_gate_skew
 
 # REPAIR
 repair_design

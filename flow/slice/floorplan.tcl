@@ -10,7 +10,7 @@ read_slice_libs
 read_verilog $build/1_synth.v
 link_design llc_slice
 set_dont_use $dont_use_cells
-read_mode $sdc_file $FLOW_MODE
+read_flow_sdc
 
 # DIE AND ROWS
 set margin $CORE_MARGIN

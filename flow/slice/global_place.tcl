@@ -26,6 +26,22 @@ insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets test_mode] -buffer_name t
 insert_buffer -buffer_cell $SCAN_ENABLE_BUFFER -net [get_nets scan_en] -buffer_name scan_enable_port \
   -net_name scan_enable
 
+# buffer_ports passes over outputs that case analysis holds constant, which leaves scan_out driven straight by the
+# AND gate that holds it at 0 outside shift. Each gets its buffer by hand, placed at its pin.
+foreach k {0 1 2 3} {
+  set bterm [$block findBTerm "scan_out\[$k\]"]
+  set old [$bterm getNet]
+  set new [odb::dbNet_create $block scan_out_port_${k}_net]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $PORT_BUFFER] scan_out_port_$k]
+  $bterm connect $new
+  [$inst findITerm A] connect $old
+  [$inst findITerm Y] connect $new
+  set box [$bterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
 # Case analysis holds scan_en and test_mode in every mode, so repair would leave every SE pin of the chains on
 # one net. Both are repaired with the case analysis lifted.
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -6,6 +6,13 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 set partition_dir $::env(PARTITION_DIR)
 set sdc_file $::env(SDC_FILE)
+set scan_sdc_file $::env(SCAN_SDC_FILE)
+
+# The flow's mode of both SDC files, the second with the exceptions that rest on the stitched chains.
+proc read_flow_sdc {} {
+  read_mode $::sdc_file $::FLOW_MODE
+  read_mode $::scan_sdc_file $::FLOW_MODE
+}
 
 # Liberty of every corner, the partition's views included, for a stage that starts from a database.
 proc read_slice_libs {} {
@@ -32,7 +39,7 @@ proc open_stage {odb {tree_built 0}} {
     estimate_parasitics -placement
     set ::clock_tree_built 1
   }
-  read_mode $::sdc_file $::FLOW_MODE
+  read_flow_sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
