@@ -139,7 +139,11 @@ puts "port buffers: [llength $buffered] added, on $buffered"
 
 # REPAIR
 # Slew first, then setup, then hold with the scan enable free as well, so that shift paths get their margin.
-repair_design
+# The kit's 320 ps limit stands on output pins alone, so the slew that a long wire degrades at its far end went
+# unseen: after the first ECO, 115 load pins were over it at sign-off (worst 0.65 ns at the end of a 70 um net
+# across the walk column, driven by a NAND2x1). The limit is set on every pin, with margin for the new route.
+set_max_transition 320 [current_design]
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -repair_tns 100
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
 unset_case_analysis [get_ports scan_en]
