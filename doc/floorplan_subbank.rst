@@ -75,7 +75,7 @@ Every fakeram has its pins on the west edge of its R0 view, on M4. We turn each 
 
 The data macros form two facing pairs. Each pair shares a logic column of 30.46 um, which is the core width less the four macros and a centre gap of 20 um, halved. The line buffers, the read registers and the data macros' write and read buses sit in these columns.
 
-The walk column is 69.2 um wide and centred on the partition, under the centre gap. The tag macros of ways 0 and 1 stand stacked on its west side and those of ways 2 and 3 on its east side, with their pins facing into it. Each pair of meta macros stands inside the column, 10 um in from its tags and above them, so that every x position between the band and the data macros is open on M2 to M4 at some height. The walk loop (tag output, inverse and forward hash, tag address) and the lookup compare stay inside that column, and the data address runs from there to the bottom of both logic columns.
+The walk column is 69.2 um wide and centred on the partition, under the centre gap. The tag macros of ways 0 and 1 stand stacked on its west side and those of ways 2 and 3 on its east side, with their pins facing into it. The upper tag of each stack stands about 1 um above the lower one, on the M4 tracks: abutting, the wire to its lowest pin came within M4 spacing of the lower macro's top edge. Each pair of meta macros stands inside the column, 10 um in from its tags and above them, so that every x position between the band and the data macros is open on M2 to M4 at some height. The walk loop (tag output, inverse and forward hash, tag address) and the lookup compare stay inside that column, and the data address runs from there to the bottom of both logic columns.
 
 Macro origins are set by ``place_macro`` and then checked: each macro must be fixed, inside the core, on the manufacturing grid, apart from the others, and have every signal pin centred on an M4 track. A data macro flush with the core top would put its pins off the M4 tracks, so it stands 0.030 um lower.
 
