@@ -83,21 +83,26 @@ foreach reset {rst_n hresetn} {
   # Asynchronous pin: no hold relation to any clock.
   set_false_path -hold -from [get_ports $reset]
 }
+if {$mode in {capture shift}} {
+  # In capture the tester drives the reset pins as pattern data before the capture pulses and strobes the outputs
+  # after them, at its own rate, and in shift it holds them released (test chapter, Test procedure). Their
+  # combinational paths to outputs (ahb_hreadyout through the test-mode reset bypass) are therefore no at-speed
+  # paths. Their paths into registers keep the bound above.
+  set_false_path -from [get_ports {rst_n hresetn}] -to [all_outputs]
+}
 switch $mode {
-  capture {
-    # The tester drives the reset pins as pattern data before the capture pulses and strobes the outputs after
-    # them, at its own rate, so the reset pins' combinational paths to outputs (ahb_hreadyout through the
-    # test-mode reset bypass) are not at-speed paths.
-    set_false_path -from [get_ports {rst_n hresetn}] -to [all_outputs]
-  }
   shift {
-    # The test procedure (test chapter, Test procedure) holds both reset pins released while scan_en is high.
-    set_false_path -from [get_ports {rst_n hresetn}]
     # Every scan flop of the top loads SI while scan_en is high, and the kit's scan flop Liberty has no SE
-    # condition on its D checks, so these checks guard no state in shift. make scan-in-proof shows on the top's
-    # netlist that the SE pin of every scan flop is buffered from scan_en. Flops outside the chains (phase
-    # generator, reset synchronizers) are plain flops and keep their checks.
-    set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+    # condition on its D checks, so these checks guard no state in shift. make scan-enable-proof shows on the
+    # top's netlist that the SE pin of every scan flop is buffered from scan_en. Only flops on the shift clocks
+    # count: the phase generator's flops on test_clk (scan flops until the chains are stitched) and the reset
+    # synchronizers keep their checks.
+    set scan_flops {}
+    foreach register [all_registers -edge_triggered -clock [get_clocks {shift_ph* shift_ahb}]] {
+      if {[string match SDF* [get_property $register ref_name]]} {
+        lappend scan_flops $register
+      }
+    }
     if {[llength $scan_flops] > 0} {
       set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
     }
