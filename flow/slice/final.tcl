@@ -2,6 +2,21 @@ source [file dirname [info script]]/setup.tcl
 
 open_stage $build/9_detail_route.odb 1
 
+# PORT NET NAMES
+# The scan_out port buffers moved each port onto a new net and left the port's name on the driver's net, so the
+# written netlist read that port as driving its own buffer. A net named after a port that it does not carry
+# takes the name of the port's buffer input instead.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  set port_net [$bterm getNet]
+  $net rename ${name}_driver
+  $port_net rename $name
+  puts "port net: $name moved to its port, the driver's net is now ${name}_driver"
+}
+
 # FILL
 filler_placement $FILL_CELLS
 check_placement -verbose
