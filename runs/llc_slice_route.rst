@@ -219,7 +219,68 @@ The worst path runs from ``u_bank_3/ret_next`` to ``u_xbar.hold_reg`` and ``u_xb
 
 These figures rest on timing views that have no wire delay. ``flow/subbank/views.tcl`` extracted the partition but did not read the SPEF back before writing the views, so the partition's clock insertion in them was about 130 ps short (263 ps at mid against 395 ps) and its clock-to-output delays too (465 ps against 586 ps for ``ret_next``). A short timing session on this layout with views that carry the wires gave -363 ps of setup and -37.6 ps of hold at FF on partition inputs. The top's tree was balanced to the short insertion, so the top has to be run again on the corrected views.
 
-The layout picture (``make slice-route-picture``):
+Run on the corrected partition views
+------------------------------------
+
+The top was run again from synthesis on the partition's views after its ECO, which carry the extracted wires (clock insertion 303 to 486 ps at SS), with these changes:
+
+- ``llc_xbar``: the put-ack select reads a per-partition flag, set with the captured return, in place of a decode of the held header, whose gate was placed with column 3's buffer registers. The return buffer keeps the two op bits that the partition drives.
+- Every stage reads ``constraints/llc_slice_scan.sdc`` as well, so repair no longer works on the false paths into the partitions' ``scan_in`` (-175 ps at global route without it).
+- ``clock_gate_skew`` in the clock stage put 15 delay buffers ahead of the 8 write-order clock gates of ``u_wbchain``, whose enables missed setup by up to 84 ps after the tree.
+- Port buffers on ``scan_out[0..3]``, and the final stage gives those ports their own nets back.
+- Synthesis with ``-nofsm`` and ``opt -keepdc``: 10,645 flops (10,654 before).
+
+::
+
+  make slice-global-route SUBBANK_BUILD=build/llc_subbank_isolated
+  make slice-gds SUBBANK_BUILD=build/llc_subbank_isolated
+
+``SUBBANK_BUILD`` points away from the partition's build folder so that make does not take the partition's stages up again: their early databases had been overwritten by a CI run in the same folder, while the views that the top reads stayed as they were. The first global route of this run was made before the scan SDC, the port buffers and the clock gate step were in the flow; its figures (setup -174.9 ps at SS, of which every path worse than -20.5 ps ended at a partition's ``scan_in``) only served to judge the crossbar change. The routed database was made with the SDC of the commit before its shift-mode correction, whose ``func`` mode, the flow's, is the same; the final stage ran again on it (``make -o build/llc_slice/9_detail_route.odb slice-gds``) for the port net names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold at SS / FF (ps)
+     - run time (min)
+   * - global placement
+     - +0.2
+     - 0
+     - +28.5 / -34.8
+     - 5.4
+   * - clock tree, before repair
+     - -276.9
+     - -77,961
+     - -163.9 / -107.5
+     -
+   * - clock tree
+     - +0.1
+     - 0
+     - +10.4 / +10.0
+     - 14.8
+   * - global route, before repair
+     - -133.1
+     - -12,012
+     - -28.5 / -17.7
+     -
+   * - global route
+     - +19.8
+     - 0
+     - +21.4 / +17.3
+     - 11.4
+   * - final, extracted
+     - -54.9
+     - -549
+     - -33.9 / -18.4
+     - 69.2 routing, 10.8 final
+
+Global route had no overflow. The cuts beside the keep-out used 34.7% (south) and 47.1% (north) of the M4 and M6 tracks, column 0 25.1% and the west edge 11.4% (``8_global_route.cuts.txt``). Detailed routing ended clean after five passes (``16789 1939 1043 46 0``) on 8 threads, peak 17.1 GB. After global route the top holds 63,974 cells, 30,541 of them buffers (hold repair inserted 9,041 at the clock tree and 5,953 at global route, in ``func`` and with ``scan_en`` free; the log does not say how many survived later repair), 10,645 flops and 83 clock gates; 1.3% of the cells are SLVT.
+
+The crossbar change took the return path from column 3 off the top of the list: at global route the ``ret_next`` family had -20.5 ps (``u_bank_7`` to ``u_xbar.g_buffer[3].wait_here_reg``). After routing, the worst setup paths are spread: ``u_xbar.column_select[21]_reg`` to ``u_xbar.out_data[71]_reg`` (-54.9 ps), ``u_bank_4`` to ``mem_wb_data[49]_reg`` (-54.3 ps) and ``u_bank_7`` to ``u_xbar.out_hdr[14]_reg`` (-45.6 ps). Routing and extraction cost 75 ps of setup, and 55 ps (SS) and 36 ps (FF) of hold, against the global route. The hold misses are the ``mesh_wdat_data`` inputs into ``u_intake.g_buffer[0]``'s push register (-33.9 ps at SS), whose clocks arrive after the group mean that the port budget counts from. Both are for an ECO on the routed database, as the partition has.
+
+The layout picture (``klayout -zz -r flow/slice/route_picture.py``, as ``make slice-route-picture`` runs it):
 
 .. image:: llc_slice_route.png
 
