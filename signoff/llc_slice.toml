@@ -94,8 +94,8 @@ reason = "read data held on the clk side from the done toggle until the next req
 [[crossing]]
 scheme = "static"
 from = ["u_bank_*.ret_op"]
-to = ["u_xbar.g_buffer[*].hdr_here[*]_reg", "u_xbar.out_hdr[*]_reg", "u_xbar.out_put_ack_reg"]
-reason = "ret_op[3] of each partition is constant 0, since the return opcodes are 1 to 3, so the partition's view gives it no clock"
+to = ["u_xbar.g_buffer[*].put_ack_here_reg", "u_xbar.out_hdr[*]_reg", "u_xbar.out_put_ack_reg"]
+reason = "ret_op[3] of each partition is constant 0, since the return opcodes are 1 to 3, so the partition's view gives it no clock; the crossbar's return buffer keeps only bits 1 and 0, and its put-ack flag decodes all four"
 
 # STRUCTURE
 [[allow]]
