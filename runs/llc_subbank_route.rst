@@ -114,3 +114,41 @@ The run gave ``SIGNOFF FAIL``. Lock, design, bench (through the slice bench), co
 The first run also failed equiv and structure. The scan chains were declared as present in the synthesized netlist, which they are not, so every register's next state differed; they are now declared as added after layout. The two upper bits of ``ret_op`` are constant because the return opcodes are 1 to 3, and are listed under ``[[allow]]``. Power was 50.6 mW on the workload. The DRC deck ran on 39 of 195 windows and found only the 16,017 markers of the 14 rules that stock blocks break too.
 
 Own checks on the final database: ``scripts/check_floorplan.tcl`` passed every target (utilization 63.8%, SLVT 6.3% of logic cells, 986 pins on M5 at the south edge, chains 1606, 1607, 1607 and 1607), and ``make scan-sim-subbank`` on the final database passed: ``SCAN SHIFT PASS llc_subbank: chains of 1606, 1607, 1607, 1607 bits, 3342 shifts, order as in the map``.
+
+Rebuild from synthesis (not finished)
+-------------------------------------
+
+The partition is being built again from synthesis, in a folder of its own so that the top keeps the views it was built on:
+
+::
+
+  make subbank-views SUBBANK_BUILD=build/llc_subbank_r2
+
+The changes against the build above:
+
+- Synthesis with ``-nofsm`` and ``opt -keepdc``, for the ``rtl`` check: 6,456 flops (6,427), 31,460 cells and 4,905 um2 at synthesis (30,824 and 4,862).
+- The assertions start once a reset has been seen (no change to the netlist).
+- The upper tag macro of each stack stands 1.056 um above the lower one (y 15.168 um against 14.112 um), for the two M4 markers.
+- The ECO repairs slew against the 320 ps limit on every pin with 15% margin. The kit's limit stands on output pins only, so the ECO above left the far ends of long nets over it: ``_40140_/B`` sits 26 um from its NAND2x1 driver on a net with 35.8 fF of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (the stage's own report)
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - placement
+     - +5.2
+     - 0
+     - -6.2 (before the tree)
+   * - clock tree
+     - -0.1
+     - -0.1
+     - +9.2
+   * - global route
+     - -27.2
+     - -345
+     - +0.8
+
+Global route had no overflow (M3 58.0%, M2 47.4% of tracks), with 38,897 cells, 10,178 of them buffers. The first detailed route fell to 1 or 2 markers by its 40th pass and was killed by the kernel's memory killer in its 53rd, while the top's sign-off run, flat timing and a gate-level scan simulation ran beside it (16 GB for the router). It has been started again. The ECO, the final stage and the views are still to run, so the top's runs in ``llc_slice_route.rst`` and ``llc_slice_signoff.rst`` use the views of the build above.
