@@ -8,23 +8,24 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The design is not signed off. Both levels are routed and have their GDS, and each has had a whole sign-off run. The partition's run after its ECO gives SIGNOFF OPEN, with slack, slew, IR drop, two routing markers and its comparison with the RTL open. The top's run passes DRC and LVS and fails on slack, slew, its comparison with the RTL, gate-level simulation from random starts, unlisted crossings, clock skew at its port registers, untimed header registers and a partition LEF from before the ECO. The top was built on partition views without wire delay, and is to be run again on the corrected views. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. Both levels are routed and have their GDS, and each has had a whole sign-off run. The partition's run after its ECO gives SIGNOFF OPEN, with slack, slew, IR drop, two routing markers and its comparison with the RTL open; its rebuild from synthesis with the fixes for these is under way and has not reached detailed routing's end. The top, built again on the corrected partition views, passes DRC, LVS, gate-level simulation, structure, constraints and exceptions, and misses setup by 54.9 ps, hold by 12.1 ps, slew on 199 pins, clock pin slew on 9 pins and IR drop; its comparison with the RTL stops at four lockup latches, and one crossing entry has not run since it was corrected. Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup -41.8 ps (16 endpoints), hold at FF -4.9 ps (3 endpoints) | `signoff run signoff/llc_subbank.toml` after `make subbank-eco`, runs/llc_subbank_route.rst |
-| core clock at SS, top | as above | setup -361.3 ps (228 endpoints), hold -33.4 ps at SS and -37.6 ps at FF | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst |
-| flat timing across the hierarchy | as above, hold across every phase crossing | func setup -304.4 ps, hold -68.6 ps at SS and -47.9 ps at FF; shift hold -425.1 ps from `hclk` to group 0; every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst |
+| core clock at SS, top | as above | setup -54.9 ps (31 endpoints, TNS -549 ps), hold -9.0 ps at SS and -12.1 ps at FF | `signoff run signoff/llc_slice.toml` (second run), runs/llc_slice_signoff.rst |
+| flat timing across the hierarchy | as above, hold across every phase crossing | func setup -54.9 ps, hold +8.7 ps at SS and -17.3 ps at FF; shift passes and every phase crossing holds (+43.1 ps at SS, +10.3 ps at FF) | `make flat-timing`, runs/llc_slice_signoff.rst |
 | routing | no marker | partition 2 M4 spacing markers at the tag macros; top passes | `signoff run` |
 | partition static IR drop | 0.8% of the supply, the partition's share | 1.48% VDD, 1.39% VSS (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` |
-| slew | 0.32 ns | partition 115 pins over at SS (worst 0.65 ns); top 242 (worst 1.28 ns) | `signoff run` |
-| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top | 0.55% partition, 5.4 to 6.6% top, on both routed levels (estimates) | `make shift-ir` |
+| slew | 0.32 ns | partition 115 pins over at SS (worst 0.65 ns); top 199 (worst 0.64 ns) | `signoff run` |
+| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top | 0.55% partition, 5.4 to 6.6% on the previous top (estimates); not run on the new top | `make shift-ir` |
+| top static IR drop | 1.6% of the supply, the top's share | 12.58% VDD, 10.87% VSS where a partition's current enters | `signoff run signoff/llc_slice.toml` |
 | hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` |
 | return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` |
 | request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` |
 | partition cells | about 28,000 | 30,825 at synthesis, 37,916 routed (28,188 without buffers) at `CANDIDATES = 16` | `make subbank-synth`, `scripts/check_floorplan.tcl` |
-| spine cells | about 16,000 at synthesis | 36,110 at synthesis, 64,792 routed (33,504 without buffers) | `make slice-synth`, `make slice-final` |
-| SLVT share | at most 32% of cells | partition 6.5%, top 1.6% of logic cells | `make floorplan-final` |
+| spine cells | about 16,000 at synthesis | 36,133 at synthesis, 63,974 routed (33,433 without buffers) | `make slice-synth`, `make slice-gds` |
+| SLVT share | at most 32% of cells | partition 6.5%, top 1.3% of logic cells | `make floorplan-final` |
 | partition utilization | at least 53% | 63.9% routed | `make floorplan-final` |
 | channels | at most 12 um | 10.03 um | `make floorplan-final` |
 | scan chains | four per level, balanced within 5% | partition 0.1%, top 3.7% | `make floorplan-final` |
@@ -32,9 +33,9 @@ The design is not signed off. Both levels are routed and have their GDS, and eac
 | RTL line and branch coverage | at least 90% | 99.6% and 99.3% | `signoff run ... --only coverage` (CI) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | passed | `signoff run ... --only mutants` (CI) |
 | no control output unknown after reset | four-state simulation | passed at both levels | `make xcheck` |
-| scan shift through every chain | lengths as the chain maps | passed on both routed levels, top chains of 15,505, 15,566, 15,517 and 15,465 bits | `make scan-sim` |
+| scan shift through every chain | lengths as the chain maps | passed on both routed levels, top chains of 15,502, 15,564, 15,515 and 15,463 bits | `make scan-sim` |
 
-Figures through the SRAM macros rest on their typical-only timing views and are estimates. The partition's timing views before commit c59f0a6 had no wire delay, since the extracted SPEF was not read back before they were written. The top's tree and its repair rest on those views.
+Figures through the SRAM macros rest on their typical-only timing views and are estimates. The partition's timing views before commit c59f0a6 had no wire delay, since the extracted SPEF was not read back before they were written. The top's current layout was built on the views written after that fix, from the partition after its ECO.
 
 ## RTL freeze
 
