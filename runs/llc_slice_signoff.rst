@@ -110,7 +110,7 @@ A first start stopped after structure failed on the ``scan_out`` ports, which th
    * - clocks
      - port register skew passes; clock pin slew up to 129 ps at TT against 60 ps on 9 of 10,678 pins
    * - crossings
-     - 16 crossings from the constant ``ret_op[3]`` into the new ``put_ack_here`` registers had no entry; the entry is corrected and has not run
+     - 16 crossings from the constant ``ret_op[3]`` into the new ``put_ack_here`` registers had no entry. With the entry corrected, ``signoff run signoff/llc_slice.toml --only crossings`` passes (11 of 12 items, the twelfth being its old pending row, now removed)
    * - ir
      - 12.58% on VDD and 10.87% on VSS at ``u_bank_6`` (404.979, 75.923 um), the point where the partition's current enters the top's grid, against 1.6%
    * - equiv, rtl
@@ -144,4 +144,5 @@ Own checks on the new top
 - ``make scan-enable-proof``: ``scan flops 10628, buffers from scan_en to SE 1 to 24``, PASS.
 - ``scripts/check_floorplan.tcl`` on ``final.odb``: 12 checks pass; SLVT 1.3% of logic cells, widest channel 10.03 um, chains 2654, 2708, 2659 and 2607 (3.7%).
 - ``make scan-sim-slice SCAN_SLICE_ODB=build/llc_slice/final.odb``: ``SCAN SHIFT PASS llc_slice: chains of 15502, 15564, 15515, 15463 bits, 31256 shifts, 13 clock probes in turn, order as in the map``. The default picks the newest numbered database, ``9_detail_route.odb``, whose ``scan_out`` nets still have the wrong names, and Verilator then stops on four multiply driven bits.
+- ``make xcheck-slice`` on ``final.odb``: ``X CHECK PASS llc_slice: control outputs known for 200 cycles after reset, both ready high``.
 - ``make shift-ir`` has not run on this top.

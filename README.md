@@ -8,7 +8,7 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The design is not signed off. Both levels are routed and have their GDS, and each has had a whole sign-off run. The partition's run after its ECO gives SIGNOFF OPEN, with slack, slew, IR drop, two routing markers and its comparison with the RTL open; its rebuild from synthesis with the fixes for these is under way and has not reached detailed routing's end. The top, built again on the corrected partition views, passes DRC, LVS, gate-level simulation, structure, constraints and exceptions, and misses setup by 54.9 ps, hold by 12.1 ps, slew on 199 pins, clock pin slew on 9 pins and IR drop; its comparison with the RTL stops at four lockup latches, and one crossing entry has not run since it was corrected. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. Both levels are routed and have their GDS, and each has had a whole sign-off run. The partition's run after its ECO gives SIGNOFF OPEN, with slack, slew, IR drop, two routing markers and its comparison with the RTL open; its rebuild from synthesis with the fixes for these is under way and has not reached detailed routing's end. The top, built again on the corrected partition views, passes DRC, LVS, gate-level simulation, structure, constraints and exceptions, and misses setup by 54.9 ps, hold by 12.1 ps, slew on 199 pins, clock pin slew on 9 pins and IR drop; its comparison with the RTL stops at four lockup latches. Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
