@@ -1,0 +1,91 @@
+source [file dirname [info script]]/setup.tcl
+
+# ECO ON THE ROUTED TOP
+# One round of repair on the routed top's own extracted parasitics: slew against the limit on every pin, setup,
+# and hold in func and with scan_en free. Cells that repair leaves alone stay where they are. As in the
+# partition's ECO, every signal net then loses its wires and is routed again on its guide, since the detailed
+# router reported a million markers against wires left in place there.
+
+open_stage $build/9_detail_route.odb 1
+set block [ord::get_db_block]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+
+# Margins in ps above what sign-off asks.
+set ECO_SETUP_MARGIN 10
+set ECO_HOLD_MARGIN 10
+
+# PARASITICS
+# One set of extraction rules serves both corners, each read on its own.
+define_process_corner -ext_model_index 0 X
+proc read_eco_parasitics {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner $::CORNERS {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+read_eco_parasitics 9b_eco_before
+report_stage 9b_eco_before
+report_check_types -max_slew -violators
+
+# SNAPSHOT
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# The kit's 320 ps limit stands on output pins alone, so the slew that a long wire degrades at its far end goes
+# unseen by repair: 199 load pins were over it at sign-off. The limit is set on every pin, with margin.
+set_max_transition 320 [current_design]
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -repair_tns 100
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
+set_case_analysis 0 [get_ports scan_en]
+
+# PLACEMENT
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ROUTE
+# A new global route of the whole top, then every signal net, the clock nets among them, routed again on its
+# guide. An incremental global route around the repair stopped with GRT-0703 (no segment at a pin) here, and
+# with every wire routed again the kept guides would gain little.
+foreach {layer adjustment} $ROUTING_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/9b_eco.congestion.rpt
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr destroyed
+}
+puts "eco: wires of $destroyed nets destroyed"
+detailed_route -output_drc $build/9b_eco.drc.rpt -save_guide_updates -verbose 1
+puts "eco: [count_route_markers $build/9b_eco.drc.rpt] violations left"
+check_antennas
+
+finish_stage 9b_eco
+
+# REPORTS
+read_eco_parasitics 9b_eco
+report_stage 9b_eco
+report_hold 9b_eco
+report_check_types -max_slew -violators
