@@ -50,7 +50,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | command | what it does |
 |---|---|
 | `make ci` | the CI set: lock, design, bench, mutants and coverage of the top; the partition through global placement with its early checks and floorplan targets; the top's early checks on its synthesized netlist |
-| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`) and its views for the top; the top to GDS |
+| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
