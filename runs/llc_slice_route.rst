@@ -280,6 +280,39 @@ Global route had no overflow. The cuts beside the keep-out used 34.7% (south) an
 
 The crossbar change took the return path from column 3 off the top of the list: at global route the ``ret_next`` family had -20.5 ps (``u_bank_7`` to ``u_xbar.g_buffer[3].wait_here_reg``). After routing, the worst setup paths are spread: ``u_xbar.column_select[21]_reg`` to ``u_xbar.out_data[71]_reg`` (-54.9 ps), ``u_bank_4`` to ``mem_wb_data[49]_reg`` (-54.3 ps) and ``u_bank_7`` to ``u_xbar.out_hdr[14]_reg`` (-45.6 ps). Routing and extraction cost 75 ps of setup, and 55 ps (SS) and 36 ps (FF) of hold, against the global route. The hold misses are the ``mesh_wdat_data`` inputs into ``u_intake.g_buffer[0]``'s push register (-33.9 ps at SS), whose clocks arrive after the group mean that the port budget counts from. Both are for an ECO on the routed database, as the partition has.
 
+ECO on the routed top
+---------------------
+
+``make slice-eco`` (``flow/slice/eco.tcl``) ran on this routed top after its sign-off run (``llc_slice_signoff.rst``), which stays the run of record; its ``final`` files are kept in ``build/llc_slice_pre_eco``:
+
+::
+
+  make -o build/llc_slice/9_detail_route.odb slice-eco SUBBANK_BUILD=build/llc_subbank_isolated
+
+- It repaired 193 slew violations (316 buffers, 11 resized cells) and 44 setup endpoints, and added 331 hold buffers, in ``func`` and with ``scan_en`` free.
+- An incremental global route around the repair stopped with GRT-0703, so the stage routes the whole top again globally and then in detail. Detailed routing ended clean after seven passes (``17234 2117 1145 71 2 2 0``), 74 minutes with the partition's router beside it, peak 21.1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, the stage's own report
+     - before
+     - after
+   * - setup at SS (ps)
+     - -54.9
+     - -10.8
+   * - TNS (ps)
+     - -549
+     - -10.8
+   * - hold at SS / FF (ps)
+     - -33.9 / -18.4
+     - +9.2 / -2.9
+   * - slew violators (any corner, the stage's report)
+     - 252
+     - 175
+
+The worst slews, 0.68 ns, were left alone: they are the inputs of the buffers that drive the constant ``mem_req_data`` bits from one net (``_32644_``), which repair does not take on. The tie cell behind it needs splitting before placement. Sign-off has not run on this database.
+
 The layout picture (``klayout -zz -r flow/slice/route_picture.py``, as ``make slice-route-picture`` runs it):
 
 .. image:: llc_slice_route.png
