@@ -313,6 +313,8 @@ ECO on the routed top
 
 The worst slews, 0.68 ns, were left alone: they are the inputs of the buffers that drive the constant ``mem_req_data`` bits from one net (``_32644_``), which repair does not take on. The tie cell behind it needs splitting before placement. Sign-off has not run on this database.
 
+The final stage on it gives the same figures (setup -10.8 ps, hold +9.2 / -2.9 ps). Flat timing on it (``make flat-timing FLAT_BUILD=build/flat_eco FLAT_JOBS=2``) reads setup -36.3 ps at SS in ``func`` and ``capture`` (TNS -2,102 ps), where the partition's netlist replaces its view, hold +8.7 ps at SS and -17.0 ps at FF (out of ``u_bank_2`` into the crossbar's return buffer, as before the ECO), and ``shift`` passes (setup +642.4 ps, hold +43.4 ps at SS and +8.0 ps at FF).
+
 The layout picture (``klayout -zz -r flow/slice/route_picture.py``, as ``make slice-route-picture`` runs it):
 
 .. image:: llc_slice_route.png
