@@ -12,7 +12,7 @@ SUBBANK_SYNTH_ENV := $(SUBBANK_ENV) RTL_FILES="$(SUBBANK_RTL)" SYNTH_FLAVOURS="$
                      SCAN_ENABLE=scan_en
 
 .PHONY: subbank-route-picture
-.PHONY: subbank-early-views subbank-synth subbank-floorplan subbank-gp subbank-place subbank-scan subbank-cts subbank-groute subbank-route subbank-eco subbank-final \
+.PHONY: subbank-early-views subbank-synth subbank-floorplan subbank-gp subbank-place subbank-scan subbank-cts subbank-groute subbank-route subbank-eco subbank-vt subbank-final \
         subbank-views subbank-early subbank-sizes subbank-image FORCE
 
 # STAMPS
@@ -47,7 +47,10 @@ $(SUBBANK_BUILD)/6_route.stamp: $(SUBBANK_BUILD)/6_1_groute.odb FORCE
 $(SUBBANK_BUILD)/6_2_eco.stamp: $(SUBBANK_BUILD)/6_route.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/eco.tcl $(SUBBANK_FLOW)/band.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
-$(SUBBANK_BUILD)/7_final.stamp: $(SUBBANK_BUILD)/6_2_eco.odb FORCE
+$(SUBBANK_BUILD)/6_3_vt.stamp: $(SUBBANK_BUILD)/6_2_eco.odb FORCE
+	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/vt.tcl $(SUBBANK_FLOW)/vt_apply.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
+
+$(SUBBANK_BUILD)/7_final.stamp: $(SUBBANK_BUILD)/6_3_vt.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/final.tcl flow/common/stream.py $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_BUILD)/views.stamp: $(SUBBANK_BUILD)/7_final.odb FORCE
@@ -107,6 +110,15 @@ $(SUBBANK_BUILD)/6_2_eco.odb: $(SUBBANK_BUILD)/6_2_eco.stamp
 	@grep -h "DRT-0199" $(SUBBANK_BUILD)/6_2_eco.log | tail -1
 	@cat $(SUBBANK_BUILD)/6_2_eco.before.txt $(SUBBANK_BUILD)/6_2_eco.after.txt
 
+# Setup repair by threshold voltage alone, which needs no route: vt.tcl chooses the swaps, vt_apply.tcl makes them.
+$(SUBBANK_BUILD)/6_3_vt.odb: $(SUBBANK_BUILD)/6_3_vt.stamp
+	rm -f $@ $(SUBBANK_BUILD)/6_3_vt.swaps.tsv
+	$(SUBBANK_ENV) openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/vt.tcl > $(SUBBANK_BUILD)/6_3_vt.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SUBBANK_BUILD)/6_3_vt.log; exit 1; }
+	$(SUBBANK_ENV) openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/vt_apply.tcl > $(SUBBANK_BUILD)/6_3_vt_apply.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SUBBANK_BUILD)/6_3_vt_apply.log; exit 1; }
+	@cat $(SUBBANK_BUILD)/6_3_vt.before.txt $(SUBBANK_BUILD)/6_3_vt.after.txt
+
 # The GDS keeps every cell as an instance of the kit's own layout. The fakerams have none and stay empty.
 SUBBANK_LEFS = $(shell TMPDIR=/tmp tclsh <<< 'source flow/common/platform.tcl; puts [concat $$tech_lef [cell_lefs $$vt_flavours] [macro_lefs]]')
 SUBBANK_GDS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -150,6 +162,7 @@ subbank-cts: $(SUBBANK_BUILD)/5_cts.odb
 subbank-groute: $(SUBBANK_BUILD)/6_1_groute.odb
 subbank-route: $(SUBBANK_BUILD)/6_route.odb
 subbank-eco: $(SUBBANK_BUILD)/6_2_eco.odb
+subbank-vt: $(SUBBANK_BUILD)/6_3_vt.odb
 subbank-final: $(SUBBANK_BUILD)/7_final.odb
 subbank-views: $(SUBBANK_BUILD)/views/llc_subbank.lef
 subbank-early-views: $(SUBBANK_BUILD)/early_views/llc_subbank.lef

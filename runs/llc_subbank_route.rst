@@ -214,3 +214,29 @@ The run gave ``SIGNOFF FAIL`` in 31 minutes. Lock, design, bench, coverage, muta
 The centred M5 pairs took the meta macros off the top of the drop list (1.48% there before), but the tag macros, 6 um tall under M6 straps 5.4 um apart, now lead it. Power was 50.5 mW on the workload.
 
 Own checks on the final database (``make floorplan-final``): SLVT 6.1% of logic cells, utilization 64.0%, 986 pins on M5 at the south edge, 12 macros facing inward, routing up to M6, chains of 1614 bits each (spread 0.0%), 6,456 flops in chains.
+
+Threshold-voltage stage
+-----------------------
+
+The routed partition's remaining setup misses are timed on its own SPEF only after the ECO's route, and any repair that changes a net needs another route, which moves the timing again. A new stage after the ECO (``make subbank-vt``) therefore repairs setup by threshold voltage alone: the R, L and SL flavours of a cell share its outline and pins, so a swap leaves every wire in place and needs no route.
+
+- ``flow/subbank/vt.tcl`` reads the ECO's database and SPEF and runs ``repair_timing -setup -sequence vt_swap`` with every other move off, with a 10 ps margin. Repair drops the SPEF of the nets around each cell that it swaps and times them without wires, so each round is timed on the SPEF read again, and the rounds stop when one gains less than 1 ps. It writes the swaps to ``6_3_vt.swaps.tsv``.
+- ``flow/subbank/vt_apply.tcl`` reads the ECO's database afresh, swaps each listed cell's master, checks that each cell was the master that the list expects and changed only its flavour, and that every routed net keeps its wires, then times the result on the ECO's SPEF and checks hold and the SLVT share.
+
+The swaps are made in a session of their own because ``repair_timing`` took out the wires of 1,305 nets around the cells it swapped, in the session where it ran. Without the check, the final stage extracted no parasitics for those nets and read setup +11.6 ps. The global router's callbacks follow every swap, and with no routing data loaded the first swap crashed in them (``addDirtyNet``), so ``vt.tcl`` opens an incremental global route first; the loss of wires may come from that session, and it was not traced further.
+
+On the ECO's database of the rebuild (setup -199.4 ps), two rounds swapped 364 cells (328, then 36), and ``vt_apply.tcl`` made the swaps with all 38,626 routed nets keeping their wires:
+
+::
+
+  before  ss: setup wns -199.4 ps, hold wns 26.6 ps    ff: setup wns 164.9 ps, hold wns 8.1 ps
+  after   ss: setup wns  -25.4 ps, hold wns 26.6 ps    ff: setup wns 173.8 ps, hold wns 7.7 ps
+
+TNS went from -9.40 ns to -0.42 ns. The worst path left, ``u_dir.done_entry[0]_reg`` to ``ret_data[223]_reg``, runs through SL cells only, between its two registers; 276 ps of it is the wire of ``place9177``, a BUFx6f that drives 55.2 fF to two loads. The next misses run from ``u_dir.g_entry[0].kind_q[0]_reg`` to the meta macros' inputs. Only buffering or a better route of those nets can close them.
+
+ECO with estimated parasitics for the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A version of the ECO that gives the nets which repair changes estimated parasitics (every net estimated from placement at the kit's wire RC scaled by 1.2, the SPEF read over the estimates, after the port buffers) was run on a copy of the build. The scale is the ratio of extracted to estimated wire capacitance over 1,402 sampled nets of the routed partition. Its repair ended at setup +10.0 ps on those parasitics, with no ``EST-0027``. Two orders failed first with ``EST-0104`` (inconsistent parasitics state): the estimate before the port buffers, and a global route's parasitics, which also read setup +115.5 ps and hold -48.6 ps at SS where the SPEF gave -55.3 ps and +22.2 ps.
+
+After its new route of every net, the detailed route ended clean after nine passes, but setup read -217.8 ps at SS, and -55.2 ps after the threshold-voltage stage, against -25.4 ps on the ECO kept in the flow. The worst path ran through the same ``place9177`` net, then at 63.4 fF, and the slew of ``place10662/A`` was 730 ps. The loss comes from the new route of the long nets, not from the repair: each full route after repair moves the critical nets by tens of femtofarads. The flow keeps the ECO as it was. An ECO that keeps the routes of the unchanged nets is the next step (its first try, in the first ECO above, met 1.9 million markers).
