@@ -192,3 +192,21 @@ Timing of the third run (the top's own Liberty view of the partition, so the par
 ``slack`` passes in every mode and corner, and the ``llc_slice:slack`` row is gone; the figures rest on the early views. ``electrical`` leaves one pin over the 0.32 ns slew limit at SS, ``scan_out_port_0/A`` at 0.371 ns.
 
 The run's ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``routing`` checks had not reported after 95 minutes, when these notes were written; the flow's own detailed route of the ECO ended with no marker. DRC, gatesim and the function checks were not run on this top.
+
+Fourth sign-off run: the whole run on the rebuilt top
+=====================================================
+
+The same layout as the third run, with every check, DRC and the function checks among them:
+
+::
+
+  signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views -j 6 --record
+
+The run took 2 h 8 min, with the partition's ECO running beside it, and gave ``SIGNOFF OPEN llc_slice (not signed off): 26 passed; open: clocks, electrical, levels``. The figures are in ``runs/signoff.csv``.
+
+- Pass: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, sdc, constrained, exceptions and goals. Antenna, frozen, rebuilt, faults and record are not applicable.
+- ``drc`` ran its deck on 494 of the die's 2,470 windows; the 473,989 markers that it found lie in the 18 rules that stock blocks break too, which it does not judge.
+- ``slack``, ``ir`` and ``electrical`` read as in the third run: setup +3.4 ps, hold +6.8 ps at FF, IR 1.43% and 1.48% (estimates, on the early views), and the one pin ``scan_out_port_0/A`` at 0.371 ns against 0.32 ns.
+- ``power``: 419.9 mW for the slice on the workload, each ``llc_subbank`` counted at the 50.51 mW of its own run.
+- ``clocks``: clock pin slew passes (43.7 ps at TT against 60 ps, on 10,678 pins), and so does ``hclk``. The registers on ports of ``clk`` are not within 5% of the period (62.5 ps) of their mean clock arrival: 117.1 ps at SS (227 of 1,251 port registers over, latest ``mem_wb_data[228]_reg`` at 0.875 ns against a mean of 0.758 ns), 102.3 ps at TT (174 over) and 91.4 ps at FF (147 over), in ``func`` and ``capture``. The top's tree balances the phase groups to the partitions' insertion delay but does not pull the port registers to one arrival; that is work for the next clock tree of the top.
+- ``levels`` stays open while the partition's own run fails.
