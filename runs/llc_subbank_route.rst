@@ -240,3 +240,29 @@ ECO with estimated parasitics for the changed nets
 A version of the ECO that gives the nets which repair changes estimated parasitics (every net estimated from placement at the kit's wire RC scaled by 1.2, the SPEF read over the estimates, after the port buffers) was run on a copy of the build. The scale is the ratio of extracted to estimated wire capacitance over 1,402 sampled nets of the routed partition. Its repair ended at setup +10.0 ps on those parasitics, with no ``EST-0027``. Two orders failed first with ``EST-0104`` (inconsistent parasitics state): the estimate before the port buffers, and a global route's parasitics, which also read setup +115.5 ps and hold -48.6 ps at SS where the SPEF gave -55.3 ps and +22.2 ps.
 
 After its new route of every net, the detailed route ended clean after nine passes, but setup read -217.8 ps at SS, and -55.2 ps after the threshold-voltage stage, against -25.4 ps on the ECO kept in the flow. The worst path ran through the same ``place9177`` net, then at 63.4 fF, and the slew of ``place10662/A`` was 730 ps. The loss comes from the new route of the long nets, not from the repair: each full route after repair moves the critical nets by tens of femtofarads. The flow keeps the ECO as it was. An ECO that keeps the routes of the unchanged nets is the next step (its first try, in the first ECO above, met 1.9 million markers).
+
+Sign-off after the threshold-voltage stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  make subbank-views
+  signoff run signoff/llc_subbank.toml -j 6 --record
+
+The run took 29 minutes and gave ``SIGNOFF OPEN llc_subbank (not signed off): 23 passed; open: ir, slack, clocks, electrical``. Lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc, constrained and exceptions pass; each open check has its row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -25.4 ps at SS in ``func`` and ``capture`` (41 of 13,754 endpoints, TNS -0.42 ns, ``u_dir.done_entry[0]_reg`` to ``ret_data[223]_reg``); hold passes, +4.3 ps at FF (``wr_data[186]`` to ``u_dpath.wr_q_data[186]_reg``) and +24.1 ps at SS
+   * - electrical
+     - 88 pins over the 0.32 ns slew limit at SS (worst 0.55 ns at ``u_dir.g_entry[5].hi_q[13]_reg/SI``), 62 at TT and 93 at FF, as before the stage, which changes no wire
+   * - clocks
+     - clock pin slew up to 92.5 ps at TT against 60 ps on 17 of 6,456 pins; 11 of them hang on ``clkbuf_3_0_0_u_dir.g_entry[1].entry_clk``, a BUFx12 that drives its registers straight through 16.7 fF of wire
+   * - ir
+     - 1.73% on VDD and 1.24% on VSS at ``u_tag_ram_2`` against 0.8%, as before (estimate)
+
+Power was 50.51 mW on the workload. Own checks on the final database: ``make floorplan-final`` passes every target (SLVT 7.0% of logic cells, 2,702 of 38,420, up from 6.1%; utilization 64.0%; chains 4 x 1,614), ``make scan-sim-subbank`` gives ``SCAN SHIFT PASS llc_subbank: chains of 1614, 1614, 1614, 1614 bits, 3356 shifts, order as in the map``, ``make xcheck-subbank`` passes, and ``make shift-ir SHIFT_IR_LEVELS=llc_subbank`` gives 0.626% against 0.8%.

@@ -25,8 +25,8 @@ llc_subbank,excepted_endpoints,0
 llc_subbank,exceptions,1
 llc_subbank,hold_slack_ns,0.004293
 llc_subbank,period_ns,1.25
-llc_subbank,power_mw,50.5072
-llc_subbank,setup_slack_ns,-0.199354
+llc_subbank,power_mw,50.5138
+llc_subbank,setup_slack_ns,-0.025354
 llc_subbank,synth_cells,31461
 llc_subbank,timed_endpoints,43203
 llc_subbank,wire_length_um,467874

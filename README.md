@@ -8,14 +8,15 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The design is not signed off. Both levels were built again from the committed files on a new machine. The partition's rebuild from synthesis has its GDS, views and a whole sign-off run: `rtl`, `routing`, DRC and LVS pass, and it misses setup by 199.4 ps after its ECO, whose slew buffers were timed without their wires, with slew, clock pin slew and IR drop at its tag macros open. The top was built on views of that partition taken at its global route. Its sign-off run on those views, without DRC and the function checks, passes equiv, rtl, LVS, slack (setup +3.4 ps, hold +6.8 ps), IR drop (1.43%) and shift IR, and leaves one pin over the slew limit (runs/llc_slice_signoff.rst); flat timing with the partition's final netlist shows the partition's own setup miss and up to -125.5 ps at the partition boundary. The top has to be built again on the partition's final views once the partition closes. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. Both levels have GDS, views and a whole sign-off run, and every open item stands in `signoff/pending` with its figure. The partition, after its ECO and a threshold-voltage stage that changes no wire, gives `SIGNOFF OPEN`: it misses setup by 25.4 ps on 41 endpoints, with slew on 88 pins, clock pin slew on 17 pins and IR drop at its tag macros open (runs/llc_subbank_route.rst). The top was built on views of that partition taken at its global route; its whole run gives `SIGNOFF OPEN` with DRC, LVS, equiv, the function checks, slack (setup +3.4 ps, hold +6.8 ps) and IR drop (1.43%) passing, and leaves the port registers' clock arrivals (117.1 ps from their mean against 62.5 ps), one pin over the slew limit and `levels` open (runs/llc_slice_signoff.rst). The top has to be built again on the partition's final views once the partition closes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup -199.4 ps (215 endpoints, TNS -9.36 ns), hold passes (+4.3 ps) | `signoff run signoff/llc_subbank.toml` on the rebuild, runs/llc_subbank_route.rst |
-| core clock at SS, top | as above | setup +3.4 ps at SS, hold +6.8 ps (worst at FF), every mode, on views of the partition taken at its global route (estimate) | `signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views`, runs/llc_slice_signoff.rst |
+| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup -25.4 ps (41 endpoints, TNS -0.42 ns), hold passes (+4.3 ps at FF) | `signoff run signoff/llc_subbank.toml` after the threshold-voltage stage, runs/llc_subbank_route.rst |
+| core clock at SS, top | as above | setup +3.4 ps at SS, hold +6.8 ps (worst at FF), every mode, on views of the partition taken at its global route (estimate) | `signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views`, runs/llc_slice_signoff.rst (fourth run) |
 | flat timing across the hierarchy | as above, hold across every phase crossing | func setup -192.3 ps at SS (inside the partitions, and -125.5 ps into `u_bank_2`), hold +12.2 ps at SS and -16.4 ps at FF (into `u_bank_4`); shift passes and every phase crossing holds (+36.2 ps at SS, +10.2 ps at FF) | `make flat-timing` on the top built on early views with the rebuilt partition, runs/llc_slice_signoff.rst |
 | routing | no marker | partition passes; top routed clean (0 markers after its ECO) | `signoff run`, `make slice-eco` |
+| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 92.5 ps on 17 pins, port registers pass; top slew passes (43.7 ps), port registers of `clk` up to 117.1 ps from the mean at SS (227 of 1,251) | `signoff run` on both levels |
 | partition static IR drop | 0.8% of the supply, the partition's share | 1.73% VDD, 1.24% VSS at the tag macros (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` on the rebuild |
 | slew | 0.32 ns | partition 88 pins over at SS (worst 0.55 ns); top 1 (`scan_out_port_0/A`, 0.371 ns) | `signoff run` on the rebuilt levels |
 | shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top | 0.626% partition, 0.879% top (estimates, the SRAMs at the specification's power) | `make shift-ir` on the rebuilt levels |
@@ -25,7 +26,7 @@ The design is not signed off. Both levels were built again from the committed fi
 | request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` |
 | partition cells | about 28,000 | 31,460 at synthesis, 38,414 routed (28,719 without buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make subbank-final` |
 | spine cells | about 16,000 at synthesis | 36,179 at synthesis, 66,444 routed (33,470 without buffers) | `make slice-synth`, `make slice-final` |
-| SLVT share | at most 32% of cells | partition 6.1%, top 1.4% of logic cells | `make floorplan-final` |
+| SLVT share | at most 32% of cells | partition 7.0%, top 1.4% of logic cells | `make floorplan-final` |
 | partition utilization | at least 53% | 64.0% routed | `make floorplan-final` |
 | channels | at most 12 um | 10.03 um | `make floorplan-final` |
 | scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% | `make floorplan-final` |
@@ -56,7 +57,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | command | what it does |
 |---|---|
 | `make ci` | the CI set: lock, design, bench, mutants and coverage of the top; the partition through global placement with its early checks and floorplan targets; the top's early checks on its synthesized netlist |
-| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`) |
+| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, and its threshold-voltage stage, `make subbank-vt`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
