@@ -210,3 +210,21 @@ The run took 2 h 8 min, with the partition's ECO running beside it, and gave ``S
 - ``power``: 419.9 mW for the slice on the workload, each ``llc_subbank`` counted at the 50.51 mW of its own run.
 - ``clocks``: clock pin slew passes (43.7 ps at TT against 60 ps, on 10,678 pins), and so does ``hclk``. The registers on ports of ``clk`` are not within 5% of the period (62.5 ps) of their mean clock arrival: 117.1 ps at SS (227 of 1,251 port registers over, latest ``mem_wb_data[228]_reg`` at 0.875 ns against a mean of 0.758 ns), 102.3 ps at TT (174 over) and 91.4 ps at FF (147 over), in ``func`` and ``capture``. The top's tree balances the phase groups to the partitions' insertion delay but does not pull the port registers to one arrival; that is work for the next clock tree of the top.
 - ``levels`` stays open while the partition's own run fails.
+
+Flat timing with the partition after its threshold-voltage stage
+-----------------------------------------------------------------
+
+``make flat-timing FLAT_JOBS=1 FLAT_THREADS=3``, on the top of the fourth run with the partition's final netlist and SPEF (``runs/llc_subbank_route.rst``, Threshold-voltage stage) in every copy:
+
+::
+
+  func    ss    setup WNS    -46.1 TNS    -2421.5  hold WNS     12.2 TNS        0.0  boundary hold     12.2  FAIL
+  func    ff    setup WNS        - TNS          -  hold WNS    -16.4 TNS     -167.3  boundary hold    -16.4  FAIL
+  capture ss    setup WNS    -46.1 TNS    -2421.5  hold WNS     12.2 TNS        0.0  boundary hold     12.2  FAIL
+  capture ff    setup WNS        - TNS          -  hold WNS    -16.4 TNS     -167.3  boundary hold    -16.4  FAIL
+  shift   ss    setup WNS    793.7 TNS        0.0  hold WNS     36.2 TNS        0.0  boundary hold    191.1  PASS
+  shift   ff    setup WNS        - TNS          -  hold WNS      8.8 TNS        0.0  boundary hold     71.5  PASS
+
+- Setup now misses at the partition boundary, not inside: -46.1 ps into ``u_bank_3``, -44.5 ps into ``u_bank_2``, -38.8 ps into ``u_bank_7``, -38.3 ps into ``u_bank_0`` and -37.4 ps out of ``u_bank_4`` (from -192.3 ps overall and -125.5 ps into ``u_bank_2`` with the partition before the stage). The worst into ``u_bank_0`` runs from the intake buffer's read pointer to ``u_dpath.wr_q_data[101]_reg``. The top was balanced to the early views, so these paths are the top's to close once it is built on the final views.
+- Hold at FF misses into ``u_bank_4`` (-16.4 ps), ``u_bank_5`` (-4.4 ps) and ``u_bank_1`` (-4.0 ps), as before the stage.
+- Shift passes, and every phase crossing holds (tightest within a phase: +36.2 ps at SS, +8.8 ps at FF).

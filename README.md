@@ -14,7 +14,7 @@ The design is not signed off. Both levels have GDS, views and a whole sign-off r
 |---|---|---|---|
 | core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup -25.4 ps (41 endpoints, TNS -0.42 ns), hold passes (+4.3 ps at FF) | `signoff run signoff/llc_subbank.toml` after the threshold-voltage stage, runs/llc_subbank_route.rst |
 | core clock at SS, top | as above | setup +3.4 ps at SS, hold +6.8 ps (worst at FF), every mode, on views of the partition taken at its global route (estimate) | `signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views`, runs/llc_slice_signoff.rst (fourth run) |
-| flat timing across the hierarchy | as above, hold across every phase crossing | func setup -192.3 ps at SS (inside the partitions, and -125.5 ps into `u_bank_2`), hold +12.2 ps at SS and -16.4 ps at FF (into `u_bank_4`); shift passes and every phase crossing holds (+36.2 ps at SS, +10.2 ps at FF) | `make flat-timing` on the top built on early views with the rebuilt partition, runs/llc_slice_signoff.rst |
+| flat timing across the hierarchy | as above, hold across every phase crossing | func setup -46.1 ps at SS, at the partition boundary (into `u_bank_3`, where the top was balanced to early views); hold +12.2 ps at SS and -16.4 ps at FF (into `u_bank_4`); shift passes and every phase crossing holds (+36.2 ps at SS, +8.8 ps at FF) | `make flat-timing` on the top built on early views with the partition after its threshold-voltage stage, runs/llc_slice_signoff.rst |
 | routing | no marker | partition passes; top routed clean (0 markers after its ECO) | `signoff run`, `make slice-eco` |
 | clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 92.5 ps on 17 pins, port registers pass; top slew passes (43.7 ps), port registers of `clk` up to 117.1 ps from the mean at SS (227 of 1,251) | `signoff run` on both levels |
 | partition static IR drop | 0.8% of the supply, the partition's share | 1.73% VDD, 1.24% VSS at the tag macros (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` on the rebuild |
