@@ -2,17 +2,17 @@
 # The views that chip integration takes, gathered from the build of each level. A missing file stops the target.
 HANDOFF := build/handoff
 
-SUBBANK_HANDOFF := $(SUBBANK_BUILD)/7_final.gds $(SUBBANK_BUILD)/views/llc_subbank.lef $(SUBBANK_BUILD)/views/llc_subbank.v \
+SUBBANK_HANDOFF = $(SUBBANK_BUILD)/7_final.gds $(SUBBANK_BUILD)/views/llc_subbank.lef $(SUBBANK_BUILD)/views/llc_subbank.v \
   $(foreach corner,ss tt ff,$(SUBBANK_BUILD)/views/llc_subbank_$(corner).lib $(SUBBANK_BUILD)/views/llc_subbank_$(corner).spef) \
   $(foreach mode,func capture shift,$(SUBBANK_BUILD)/views/llc_subbank_$(mode).sdc) \
   $(SUBBANK_FLOW)/pin_order.txt $(SUBBANK_BUILD)/pins.csv $(SUBBANK_BUILD)/chains.tsv
-SLICE_HANDOFF := $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef \
+SLICE_HANDOFF = $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef \
   $(foreach mode,func capture shift,$(SLICE_BUILD)/views/llc_slice_$(mode).sdc) \
   $(SLICE_BUILD)/scan_chains.tsv $(SCAN_BUILD)/slice/chain_map.tsv $(SCAN_BUILD)/slice/phase_map.tsv
 
 .PHONY: handoff
 
-handoff:
+handoff: $(foreach mode,func capture shift,$(SLICE_BUILD)/views/llc_slice_$(mode).sdc)
 	@missing=0; for file in $(SUBBANK_HANDOFF) $(SLICE_HANDOFF); do \
 	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; test $$missing -eq 0

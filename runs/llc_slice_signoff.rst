@@ -228,3 +228,8 @@ Flat timing with the partition after its threshold-voltage stage
 - Setup now misses at the partition boundary, not inside: -46.1 ps into ``u_bank_3``, -44.5 ps into ``u_bank_2``, -38.8 ps into ``u_bank_7``, -38.3 ps into ``u_bank_0`` and -37.4 ps out of ``u_bank_4`` (from -192.3 ps overall and -125.5 ps into ``u_bank_2`` with the partition before the stage). The worst into ``u_bank_0`` runs from the intake buffer's read pointer to ``u_dpath.wr_q_data[101]_reg``. The top was balanced to the early views, so these paths are the top's to close once it is built on the final views.
 - Hold at FF misses into ``u_bank_4`` (-16.4 ps), ``u_bank_5`` (-4.4 ps) and ``u_bank_1`` (-4.0 ps), as before the stage.
 - Shift passes, and every phase crossing holds (tightest within a phase: +36.2 ps at SS, +8.8 ps at FF).
+
+Hand-off views
+--------------
+
+``make handoff SLICE_PARTITION_DIR=build/llc_subbank/early_views`` gathers both levels' views in ``build/handoff``. Its first run on this build named the scan maps under ``/slice/``, since the list was expanded before ``mk/scan.mk`` set the scan folder, and it did not write the top's constraints by mode; the list is now expanded when used, and the target writes the top's SDC of each mode first. The top's three SDCs are written from its database with the early views that it was built on.
