@@ -241,6 +241,8 @@ A version of the ECO that gives the nets which repair changes estimated parasiti
 
 After its new route of every net, the detailed route ended clean after nine passes, but setup read -217.8 ps at SS, and -55.2 ps after the threshold-voltage stage, against -25.4 ps on the ECO kept in the flow. The worst path ran through the same ``place9177`` net, then at 63.4 fF, and the slew of ``place10662/A`` was 730 ps. The loss comes from the new route of the long nets, not from the repair: each full route after repair moves the critical nets by tens of femtofarads. The flow keeps the ECO as it was. An ECO that keeps the routes of the unchanged nets is the next step (its first try, in the first ECO above, met 1.9 million markers).
 
+A second trial of that kind ran on the database after the threshold-voltage stage, outside the flow: slew and setup repair on the SPEF, incremental legalisation, an incremental global route of the 54 nets left without wires, and the detailed router on 4 threads over the wires of every other net. Its passes came to 881 markers after the first (15.7 minutes) and 271 after the second (40 minutes), and it was stopped during the third, so it gave no timing. The markers fall as in a full route, but each pass takes as long as a full route's or longer.
+
 Sign-off after the threshold-voltage stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
