@@ -208,7 +208,7 @@ The run took 2 h 8 min, with the partition's ECO running beside it, and gave ``S
 - ``drc`` ran its deck on 494 of the die's 2,470 windows; the 473,989 markers that it found lie in the 18 rules that stock blocks break too, which it does not judge.
 - ``slack``, ``ir`` and ``electrical`` read as in the third run: setup +3.4 ps, hold +6.8 ps at FF, IR 1.43% and 1.48% (estimates, on the early views), and the one pin ``scan_out_port_0/A`` at 0.371 ns against 0.32 ns.
 - ``power``: 419.9 mW for the slice on the workload, each ``llc_subbank`` counted at the 50.51 mW of its own run.
-- ``clocks``: clock pin slew passes (43.7 ps at TT against 60 ps, on 10,678 pins), and so does ``hclk``. The registers on ports of ``clk`` are not within 5% of the period (62.5 ps) of their mean clock arrival: 117.1 ps at SS (227 of 1,251 port registers over, latest ``mem_wb_data[228]_reg`` at 0.875 ns against a mean of 0.758 ns), 102.3 ps at TT (174 over) and 91.4 ps at FF (147 over), in ``func`` and ``capture``. The top's tree balances the phase groups to the partitions' insertion delay but does not pull the port registers to one arrival; that is work for the next clock tree of the top.
+- ``clocks``: clock pin slew passes (43.7 ps at TT against 60 ps, on 10,678 pins), and so does ``hclk``. The registers on ports of ``clk`` are not within 5% of the period (62.5 ps) of their mean clock arrival: 117.1 ps at SS (227 of 1,251 port registers over, latest ``mem_wb_data[228]_reg`` at 0.875 ns against a mean of 0.758 ns), 102.3 ps at TT (174 over) and 91.4 ps at FF (147 over), in ``func`` and ``capture``. The 256 ``mem_wb_data`` registers arrive latest, 0.788 to 0.875 ns at SS (0.840 ns on average, in the run's table of clock sinks). The top's tree balances the phase groups to the partitions' insertion delay but does not pull the port registers to one arrival; that is work for the next clock tree of the top.
 - ``levels`` stays open while the partition's own run fails.
 
 Flat timing with the partition after its threshold-voltage stage
