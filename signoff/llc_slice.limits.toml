@@ -81,3 +81,8 @@ min = 25.6
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline: four columns of 150 um partitions, two rows of 144 um, the 100 um spine, 10 um channels and edges
+[[goal]]
+figure = "die_area_um2"
+max = 265200

@@ -24,3 +24,9 @@ uncertainty_ns = [0.008, 0.040]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at 53% utilization: 4,905 um2 of synthesized cells and 6,216 um2 of macros need a core of 20,983 um2,
+# a partition of 150 x 144 um with the 1.08 um core inset
+[[goal]]
+figure = "die_area_um2"
+max = 21600
