@@ -7,7 +7,7 @@ PITCH = 50.0
 FIRST = 25.0
 COLUMNS = 13
 ROWS = 8
-DIE_HEIGHT = 380.0
+DIE_HEIGHT = 408.0
 STRAPS = {"VDD": (-4.0, 2.25), "VSS": (-0.875, 5.375)}
 POINTS = (-7.0, -3.5, 0.0, 3.5, 7.0)
 

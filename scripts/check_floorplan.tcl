@@ -215,7 +215,7 @@ if {$level == "llc_subbank"} {
   report_check routing_layers [expr {[info exists max_layer] && $max_layer == "M6"}] "signal routing up to [expr {[info exists max_layer] ? $max_layer : {no setting found}}], M6 wanted"
   check_chains 4
 } elseif {$level == "llc_slice"} {
-  report_check outline [expr {abs($die_width - 650.0) < 0.5 && abs($die_height - 380.0) < 0.5}] "die ${die_width} x ${die_height} um, 650 x 380 wanted"
+  report_check outline [expr {abs($die_width - 650.0) < 0.5 && abs($die_height - 408.0) < 0.5}] "die ${die_width} x ${die_height} um, 650 x 408 wanted"
 
   # Partitions: two mirrored rows of four
   set partitions [dict create]
@@ -268,7 +268,7 @@ if {$level == "llc_subbank"} {
   report_check channels [expr {$widest > 0.0 && $widest <= 12.0}] "widest channel [format %.2f $widest] um, at most 12"
 
   # Keep-out: a placement blockage, routing obstructions on M1 to M6 and no cell inside
-  set keepout [list [expr {470 * $dbu}] [expr {175 * $dbu}] [expr {500 * $dbu}] [expr {205 * $dbu}]]
+  set keepout [list [expr {470 * $dbu}] [expr {189 * $dbu}] [expr {500 * $dbu}] [expr {219 * $dbu}]]
   proc covers {box area} {
     lassign $area x0 y0 x1 y1
     return [expr {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1}]

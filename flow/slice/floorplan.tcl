@@ -59,10 +59,13 @@ foreach layer $KEEPOUT_LAYERS {
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-# Rows under the keep-out are split around it, since cut_rows only cuts around instances.
+# Rows under the keep-out are split around it, since cut_rows only cuts around instances. The rows within one
+# row height of it are split as well: with the keep-out's south edge on a row boundary, the rail on that edge is
+# blocked, and a tap below it was left without VSS (PSM-0069).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round($y0 * $dbu) || [$box yMin] >= round($y1 * $dbu)} continue
+  if {[$box yMax] <= round($y0 * $dbu) - $row_height || [$box yMin] >= round($y1 * $dbu) + $row_height} continue
   if {[$box xMax] <= round($x0 * $dbu) || [$box xMin] >= round($x1 * $dbu)} continue
   set site [$row getSite]
   set site_width [$site getWidth]

@@ -4,7 +4,7 @@ import pathlib
 import re
 
 WIDTH = 150.0
-HEIGHT = 130.0
+HEIGHT = 144.0
 M5_PITCH = 0.048
 M5_OFFSET = 0.012
 PIN_WIDTH = 0.024

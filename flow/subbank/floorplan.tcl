@@ -9,8 +9,9 @@ set_dont_use $dont_use_cells
 read_mode $::env(SDC_FILE) func
 
 # OUTLINE
+# 150 x 144 um, the outline of the specification's 53% utilization (doc/floorplan_subbank.rst, Outline).
 set die_width 150.0
-set die_height 130.0
+set die_height 144.0
 set core_inset 1.08
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
