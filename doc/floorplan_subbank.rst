@@ -1,7 +1,7 @@
 Sub-bank floorplan
 ==================
 
-The ``llc_subbank`` partition is 150 x 130 um. Its data arrays stand along the north edge, which is the outer edge of the north row, and its pins lie on the south edge, which faces the spine. The south row of the slice places the same layout mirrored MX, so the order of the pins along the spine is the same in both rows.
+The ``llc_subbank`` partition is 150 x 144 um. Its data arrays stand along the north edge, which is the outer edge of the north row, and its pins lie on the south edge, which faces the spine. The south row of the slice places the same layout mirrored MX, so the order of the pins along the spine is the same in both rows.
 
 .. image:: ../runs/llc_subbank_place.png
    :width: 480
@@ -11,13 +11,15 @@ The picture is the placed partition from ``make subbank-image``, with macros in 
 Outline and rows
 ----------------
 
-The core is inset from the die by 1.08 um on every side, which is four rows of 0.27 um and twenty sites of 0.054 um. It runs from (1.080, 1.080) to (148.878, 128.790), 147.80 x 127.71 um, or 18,875 um2 in 473 rows.
+The outline is the specification's 53% utilization: 4,905 um2 of synthesized cells and 6,216 um2 of macros need a core of 20,983 um2, which is a partition of 150 x 144 um with the core inset. The width stays 150 um, so the slice's columns and the pin order hold, and the height grew from the first build's 130 um. At 130 um the routed partition reached 63.8%, and the ECO's incremental global route met congestion beside the boundary band, where the new slew buffers' nets took detours of up to 40 fF (runs/llc_subbank_route.rst). The 14 um go between the meta stacks and the data macros, where the east-west buses pass.
+
+The core is inset from the die by 1.08 um on every side, which is four rows of 0.27 um and twenty sites of 0.054 um. It runs from (1.080, 1.080) to (148.878, 142.830), 147.80 x 141.75 um, or 20,950 um2 in 525 rows.
 
 Rows are cut 2 um around every macro, which leaves room for the pin escapes and for the hold buffers that the fakeram inputs will need. Taps (``TAPCELL_ASAP7_75t_R``) are 25 um apart in every row, and the same cell closes each row end. The macros are placed so that no row segment beside a macro is shorter than 14 um, because tap insertion leaves such a segment without a tap:
 
 - the outer data macros are flush with the west and east core edges, and the inner pair stand 20 um apart,
 - the tag stacks leave 24.7 um of row to the core edge, and the meta pairs 38.2 um between them,
-- the top of the meta stacks is 2.2 um below the data macros, so the halos meet and no row lies between them.
+- the top of the meta stacks is 16.2 um below the data macros, which leaves rows for the logic that the buses meet there.
 
 Macros
 ------
@@ -155,21 +157,45 @@ Power grid
      - vertical straps, VDD and VSS 0.072 apart
      - 0.12
      - 5.4
+   * - M5 over macros
+     - one VDD and VSS pair astride each 5.4 um step from the macro's centre line, 0.12 apart
+     - 0.6
+     - 5.4
    * - M6
      - horizontal straps, also the block's supply pins
      - 0.288
      - 5.4
 
-The rails on M1 are doubled on M2, as in the kit's own grid, so that the stacked vias up to M5 land on a full rail. The macros bring VDD and VSS out as M4 bars across their width, and the M5 straps that pass over them take the vias, since the macros block only M1 to M4. Each macro master has a grid of its own (``flow/subbank/pdn.tcl``) whose M5 straps keep the 5.4 um pitch but put one VDD and VSS pair astride the macro's centre line; over a macro these straps take the place of the core's. The sign-off IR check draws a macro's current from the midpoint of each of its supply bars, which is that centre line, and with the core's straps alone the current ran up to 2.7 um along the 0.096 um bars of the meta macros (1.48% VDD and 1.39% VSS at ``u_meta_ram_1`` in the partition's run after its first ECO). The pair also removes 105 of the 109 places where a core strap crossed only the edge of a macro's bar and pdngen could put no via. The top level joins the partition by vias from its M7 onto the M6 straps. Routing stays on M1 to M6.
+The rails on M1 are doubled on M2, as in the kit's own grid, so that the stacked vias up to M5 land on a full rail. The top level joins the partition by vias from its M7 onto the M6 straps. Routing stays on M1 to M6.
 
-The partition's share of the static drop is 0.8% of the supply, 5.6 mV at 0.7 V. Because the whole M6 grid is the feed, the drop is in the rails and the vias below it, which this pitch keeps small:
+The partition's share of the static drop is 0.8% of the supply, 5.6 mV at 0.7 V. Because the whole M6 grid is the feed, the drop is in the rails, the M5 straps and the vias below M6. For the standard cells it is small:
 
-- At the plan's peak of about 50 mW (18.4 mW of macros at one access a clock, the rest logic) the partition draws about 71 mA, or 1 uA per um of row over its 70,000 um of rail.
+- At the plan's peak of about 50 mW (18.4 mW of macros at one access a clock, the rest logic) the partition draws about 71 mA, or 1 uA per um of row over its 78,000 um of rail.
 - A rail fed every 5.4 um by its own strap drops j L^2 / 8 r = 1 uA/um x (5.4 um)^2 / 8 x 0.07 ohm/um, about 0.3 uV.
-- Each rail-to-strap via stack carries the 5.4 uA of one rail segment, about 0.3 uV across its four cuts.
-- An M5 strap collects 20 rails between two M6 straps, 20 uA per um, and drops about as little again at 0.004 ohm/um.
+- An M5 strap collects 20 rails between two M6 straps, 20 uA per um, and drops about as little again.
 
-These estimates use the resistances of the kit's ``setRC.tcl`` and leave a margin of over a thousand times, so the pitch is set by routing rather than by drop. The straps take about 6% of the M5 tracks and 13% of the M6 tracks. The signed figure is the sign-off IR check on the routed partition, at the workload's power.
+The macros set the grid. They bring VDD and VSS out as M4 bars 0.096 um wide across their width, eight of each on a tag macro (``fakeram7_64x28``, 14.63 x 6.0 um), and the sign-off IR check draws a macro's current from the midpoint of each bar, which is the macro's centre line. Each macro master therefore has a grid of its own (``flow/subbank/pdn.tcl``) whose M5 straps keep the 5.4 um pitch but put a VDD and VSS pair astride the centre line. Over a macro these straps take the place of the core's. A tag macro at the specification's 0.8 mW draws about 1.2 mA, or 0.15 mA a bar, and the check counts 11.8 ohm for every V4 and V5 cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 strap over a macro
+     - V4 cuts where a strap crosses a bar
+     - V5 cuts where a strap crosses an M6 strap
+     - M5 resistance (ohm/um)
+     - drop at ``u_tag_ram_2``, VDD / VSS
+   * - 0.12 um
+     - 2
+     - 2
+     - 3.9
+     - 12.1 / 8.7 mV (1.73% / 1.24%)
+   * - 0.6 um
+     - 10
+     - 10
+     - 0.77
+     - 3.3 / 3.6 mV (0.48% / 0.51%)
+
+With 0.12 um straps the macro's whole current climbs to M6 through the two cuts at the one M6 strap over the centre pair, about 6 ohm, so that crossing alone costs about 6 mV, and the 0.12 um strap adds a few more on its way there. At 0.6 um the same crossing has ten cuts, and the strap a fifth of the resistance. The M6 pitch of 5.4 um is below the tag macros' 6 um height, so every macro has at least one VDD and one VSS M6 strap across it. The first row is the partition's sign-off run on the first build. The second is the same check's power-grid analysis on that routed database with only its supply grid rebuilt at 0.6 um, which rests on the macros' typical-only views and the specification's macro power and is an estimate. The 0.6 um straps take 1.3 um of M5 per pair over each macro. The straps take about 6% of the M5 tracks and 13% of the M6 tracks in the core. The signed figure is the sign-off IR check on the routed partition, at the workload's power.
 
 Area
 ----
