@@ -18,8 +18,26 @@ proc read_kit {corners} {
   }
 }
 
-proc set_flow_rc {} {
+# scale multiplies the signal wires' capacitance per micron, both the placement estimate and each layer's figure
+# for global-route estimates. The clock estimate stays at M5's own figures.
+proc set_flow_rc {{scale 1.0}} {
   source $::platform_dir/setRC.tcl
+  if {$scale != 1.0} {
+    set file [open $::platform_dir/setRC.tcl]
+    set text [read $file]
+    close $file
+    set layers 0
+    foreach {- layer resistance capacitance} [regexp -all -inline -line \
+        {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      incr layers
+    }
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text - resistance capacitance]
+        || $layers < 5} {
+      error "set_flow_rc: the kit's setRC.tcl does not have the expected layer and signal lines"
+    }
+    set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
 
   # The kit estimates clock wires at M1 to M3 resistance. The tree is routed on M5 and above.
   set_wire_rc -clock -layer M5

@@ -6,7 +6,9 @@ read_kit {ss ff}
 read_db $build/4_scan.odb
 set_dont_use $dont_use_cells
 read_mode $::env(SDC_FILE) func
-set_flow_rc
+# Signal wires at 1.2 times the kit's capacitance estimate, the ratio of extracted to estimated capacitance
+# measured on the routed partition (runs/llc_subbank_route.rst).
+set_flow_rc 1.2
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # MACRO CLOCK PINS
@@ -25,9 +27,11 @@ foreach inst [macro_insts] {
 }
 
 # CLOCK TREE
+# Leaf clusters of at most 16 registers within 24 um. The automatic choice of the first build (20 registers within
+# 50 um) left leaf nets of 16.7 fF to registers 36 um away, with clock pin slew up to 92.5 ps at TT against 60 ps.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 24
 repair_clock_nets
 
 # LEAF BUFFERS
@@ -97,6 +101,7 @@ detailed_placement
 # The SDC is read again on the built tree, so that the port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_mode $::env(SDC_FILE) func
+set_max_transition 320 [current_design]
 check_constrained
 
 # TIMING REPAIR
@@ -104,11 +109,13 @@ check_constrained
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Setup 20 ps beyond sign-off's figure, for the loss to global and detailed routing. Slew is repaired at global
+# route, since repair_design in this session after the relinking stopped with signal 11.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 20
 
 # Hold buffers on an input of a data macro can land on its long write-data path, so setup is repaired once more.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # LEGALISATION
 source [file dirname [info script]]/band.tcl

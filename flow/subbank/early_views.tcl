@@ -9,7 +9,9 @@ set_thread_count 4
 # partition is routed. One corner a session, as for the final views.
 read_kit [list $corner]
 read_db $build/6_1_groute.odb
-set_flow_rc
+# Signal wires at 1.2 times the kit's capacitance estimate, the ratio of extracted to estimated capacitance
+# measured on the routed partition (runs/llc_subbank_route.rst).
+set_flow_rc 1.2
 estimate_parasitics -placement
 
 # TIMING VIEW

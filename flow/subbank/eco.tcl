@@ -2,18 +2,21 @@ source [file dirname [info script]]/../common/open.tcl
 source [file dirname [info script]]/band.tcl
 
 # ECO ON THE ROUTED PARTITION
-# One round of repair on the routed database's own parasitics: unbuffered ports, slew, setup and hold. Cells
-# that repair leaves alone stay where they are. The whole partition is then routed again, globally and in
-# detail, and the stage counts the nets whose pins changed, moved or were resized.
+# One round of repair on the routed database's own parasitics: slew, setup and hold. Cells that repair leaves
+# alone stay where they are, and so do the wires of every net whose pins repair leaves alone, the clock nets among
+# them. The changed nets get a new global route of their own and the detailed router completes them among the
+# wires that stay.
 
 set build $::env(BUILD_DIR)
-set_thread_count 8
+set_thread_count 12
 read_kit {ss ff}
 read_db $build/6_route.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_mode $::env(SDC_FILE) func
-set_flow_rc
+# Signal wires at 1.2 times the kit's capacitance estimate, the ratio of extracted to estimated capacitance
+# measured on the routed partition (runs/llc_subbank_route.rst).
+set_flow_rc 1.2
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -21,7 +24,6 @@ set dbu [$block getDbUnitsPerMicron]
 # the block alone.
 set ECO_SETUP_MARGIN 10
 set ECO_HOLD_MARGIN 12
-set PORT_BUFFER BUFx4f_ASAP7_75t_R
 
 proc worst {corner delay} {
   set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
@@ -52,6 +54,13 @@ proc read_route_parasitics {} {
     read_spef -corner $corner $::build/6_2_eco.route.spef
   }
 }
+if {[llength [unbuffered_ports]]} {
+  error "eco: ports without a buffer of their own, which the global-route stage buffers: [llength [unbuffered_ports]]"
+}
+
+# Every net is first estimated from placement, and the extracted SPEF is then read over the estimates. The nets
+# that repair makes or changes below are timed on estimates, and every other net on its extracted wires.
+estimate_parasitics -placement
 read_route_parasitics
 report_eco before
 
@@ -78,62 +87,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The nets of the two spacing markers at the tag macros (rd_out[0] of the upper macro of each stack), routed
-# again from scratch.
-set marker_nets {}
-foreach macro {u_tag_ram_1.u_macro u_tag_ram_3.u_macro} {
-  set inst [$block findInst $macro]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm {rd_out[0]}]] eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: no net on $macro/rd_out\[0\]"
-  }
-  lappend marker_nets [$iterm getNet]
-}
-
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M6 0.10
 
-# PORT BUFFERS
-# The chains were stitched after the port buffers went in, so the last flop of each chain drives its scan_out
-# port beside its functional loads. A port whose net meets more than one cell gets a buffer of its own, placed
-# at the pin.
-proc port_is_buffered {bterm} {
-  set net [$bterm getNet]
-  return [expr {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1}]
-}
-proc buffer_port {bterm} {
-  set block [ord::get_db_block]
-  set name [$bterm getName]
-  set tag [string map {[ _ ] {}} $name]
-  set old [$bterm getNet]
-  set new [odb::dbNet_create $block port_${tag}_net]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::PORT_BUFFER] port_${tag}_buf]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    $bterm connect $new
-    [$inst findITerm A] connect $old
-    [$inst findITerm Y] connect $new
-  } else {
-    foreach iterm [$old getITerms] {
-      $iterm disconnect
-      $iterm connect $new
-    }
-    [$inst findITerm A] connect $old
-    [$inst findITerm Y] connect $new
-  }
-  set box [$bterm getBBox]
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $inst setPlacementStatus PLACED
-  $inst setSourceType TIMING
-}
-set buffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk}} continue
-  if {[port_is_buffered $bterm]} continue
-  buffer_port $bterm
-  lappend buffered [$bterm getName]
-}
-puts "port buffers: [llength $buffered] added, on $buffered"
+# The incremental global route follows the edits below: each net that repair or legalisation changes loses its
+# wires and gets a new guide when the route ends.
+global_route -start_incremental
 
 # REPAIR
 # Slew first, then setup, then hold with the scan enable free as well, so that shift paths get their margin.
@@ -168,9 +128,8 @@ check_placement -verbose
 global_connect
 
 # CHANGED NETS
-# A net whose pins, masters or cell locations differ from the snapshot, or that carries a marker, is counted.
-# With only those wires taken out, the detailed router's first pass reported 1.9 million markers against the
-# wires left in place, so every signal net loses its wires and is routed again on its new guide.
+# A net whose pins, masters or cell locations differ from the snapshot is counted; each of them must have lost its
+# wires, or its old route would stand against pins that moved.
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -179,33 +138,27 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
-foreach net $marker_nets {
-  lappend changed $net
-}
-set changed [lsort -unique $changed]
-foreach net $changed {
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "eco: [llength $changed] nets changed"
 
 # ROUTE
-# A new global route of every net, with the global-route stage's settings. An incremental route of the changed
-# nets alone met congestion around the partition, and the new slew buffers' nets took detours of up to 40 fF:
-# setup fell from -55.3 ps before the ECO to -253.1 ps after it, with 506.9 ps of slew at wb_data[92]_reg/D.
-# Every signal wire is routed again below in any case, so the old guides are worth little.
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/6_2_eco.congestion.rpt
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr destroyed
+global_route -end_incremental -congestion_report_file $build/6_2_eco.congestion.rpt
+set stale 0
+foreach net $changed {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stale
+  }
 }
-puts "eco: wires of $destroyed nets destroyed"
-# The rebuild's first full route came to one marker at pass 40 and kept it to pass 53, at up to 15 minutes a
-# pass, so the route stops after 40 passes and any marker left is reported.
-detailed_route -output_drc $build/6_2_eco.drc.rpt -droute_end_iter 40 -save_guide_updates -verbose 1
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $stale changed nets still had wires, which were taken out; $unrouted nets to route"
+# The router completes the unrouted nets among the wires that stay. A trial on the earlier build took its first
+# two passes from 881 to 271 markers.
+detailed_route -output_drc $build/6_2_eco.drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
 check_antennas
 
 write_db $build/6_2_eco.odb

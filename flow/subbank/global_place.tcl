@@ -6,7 +6,9 @@ read_kit {ss ff}
 read_db $build/2_floorplan.odb
 set_dont_use $dont_use_cells
 read_mode $::env(SDC_FILE) func
-set_flow_rc
+# Signal wires at 1.2 times the kit's capacitance estimate, the ratio of extracted to estimated capacitance
+# measured on the routed partition (runs/llc_subbank_route.rst).
+set_flow_rc 1.2
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # ENTRY CHECKS

@@ -7,7 +7,19 @@ read_db $build/5_cts.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_mode $::env(SDC_FILE) func
-set_flow_rc
+# Signal wires at 1.2 times the kit's capacitance estimate, the ratio of extracted to estimated capacitance
+# measured on the routed partition (runs/llc_subbank_route.rst).
+set_flow_rc 1.2
+source [file dirname [info script]]/band.tcl
+
+# Sign-off holds every pin to the 320 ps slew limit, and the kit's Liberty only the output pins.
+set_max_transition 320 [current_design]
+
+# PORT BUFFERS
+buffer_ports BUFx4f_ASAP7_75t_R
+join_boundary_band
+detailed_placement
+global_connect
 
 # GLOBAL ROUTE
 # With the kit's 0.25 on M2 and M3 and 0.15 above, the tree and 2,600 hold buffers left 58 tracks of overflow
@@ -24,10 +36,12 @@ global_route -congestion_iterations 20 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# Setup is repaired 25 ps beyond sign-off's figure, for what detailed routing costs on top of the calibrated
+# estimate, and slew 20 ps inside the limit.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-source [file dirname [info script]]/band.tcl
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 25
 join_boundary_band
 detailed_placement
 global_connect

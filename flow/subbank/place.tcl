@@ -6,10 +6,14 @@ read_kit {ss ff}
 read_db $build/3_1_gplace.odb
 set_dont_use $dont_use_cells
 read_mode $::env(SDC_FILE) func
-set_flow_rc
+# Signal wires at 1.2 times the kit's capacitance estimate, the ratio of extracted to estimated capacitance
+# measured on the routed partition (runs/llc_subbank_route.rst).
+set_flow_rc 1.2
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # ELECTRICAL REPAIR
+# Sign-off holds every pin to the 320 ps slew limit, and the kit's Liberty only the output pins.
+set_max_transition 320 [current_design]
 estimate_parasitics -placement
 repair_design
 
