@@ -18,6 +18,7 @@ The specification is split over these notes:
    protocol_model
    verification
    design_review
+   integration
 
 Levels, modes and names
 -----------------------
