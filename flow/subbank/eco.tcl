@@ -54,15 +54,6 @@ proc read_route_parasitics {} {
     read_spef -corner $corner $::build/6_2_eco.route.spef
   }
 }
-if {[llength [unbuffered_ports]]} {
-  error "eco: ports without a buffer of their own, which the global-route stage buffers: [llength [unbuffered_ports]]"
-}
-
-# Every net is first estimated from placement, and the extracted SPEF is then read over the estimates. The nets
-# that repair makes or changes below are timed on estimates, and every other net on its extracted wires.
-estimate_parasitics -placement
-read_route_parasitics
-report_eco before
 
 # SNAPSHOT
 # Each net's pins with their cells' masters and locations, to find the nets that the ECO changes.
@@ -86,6 +77,17 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# PORT BUFFERS
+# The global-route stage buffers every port, so this normally finds none.
+buffer_ports BUFx4f_ASAP7_75t_R
+
+# Every net is first estimated from placement, and the extracted SPEF is then read over the estimates. The nets
+# that repair makes or changes below are timed on estimates, and every other net on its extracted wires. An
+# estimate taken before the port buffers stopped with EST-0104.
+estimate_parasitics -placement
+read_route_parasitics
+report_eco before
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M3 0.20
