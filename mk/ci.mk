@@ -47,3 +47,4 @@ ci-selftest: ci-subbank
 	grep -q "FAIL slvt_share" $(CI_STITCH)/selftest_slvt.log
 	@echo "ci-selftest: the floorplan check fails on all three bad inputs"
 	$(MAKE) scan-in-proof-selftest
+	$(MAKE) icg-liberty-selftest

@@ -18,15 +18,15 @@ FLAT_TIMEOUT ?= 3600
 FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
   --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef-ss $(FLAT_PARTITION_SPEF_SS) \
   --partition-spef-ff $(FLAT_PARTITION_SPEF_FF) --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
-  --timeout $(FLAT_TIMEOUT)
+  --timeout $(FLAT_TIMEOUT) --icg-liberty $(ICG_LIBERTY)
 
 .PHONY: flat-timing flat-timing-selftest
 
 # FLAT TIMING
 # Every mode at SS and FF, each in its own OpenSTA session. The summary is $(FLAT_BUILD)/summary.txt.
-flat-timing:
+flat-timing: $(ICG_LIBERTY_FILES)
 	@python3 scripts/flat/run_flat.py --build $(FLAT_BUILD) --sdc $(FLAT_SDC) $(FLAT_INPUTS)
 
 # Passes only if the check fails, for the expected reason, on each bad input made from the inputs above.
-flat-timing-selftest:
+flat-timing-selftest: $(ICG_LIBERTY_FILES)
 	@WORK_DIR=$(FLAT_BUILD)/selftest SDC_FILE=$(firstword $(FLAT_SDC)) scripts/flat/selftest.sh $(FLAT_INPUTS)

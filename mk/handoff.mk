@@ -34,13 +34,14 @@ $(SLICE_FLOW_VIEWS): $(SLICE_ODB)
 
 # PARTITION
 # Its func views are the flow's. Capture has the constraints of func, which the target checks, so shift alone
-# needs views of its own.
+# needs views of its own. The shift views and the phase maps read the SEQ Liberty copies of mk/clock_gates.mk.
 SUBBANK_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(SUBBANK_VIEWS)/llc_subbank_shift_$(corner).lib)
 SUBBANK_MAPS := $(foreach map,pins.csv chains.tsv phases.tsv,$(SUBBANK_VIEWS)/llc_subbank_$(map))
+HANDOFF_SHIFT_ENV = ICG_LIBERTY_DIR=$(abspath $(ICG_LIBERTY))
 
 $(SUBBANK_SHIFT_LIBS): $(SUBBANK_VIEWS)/llc_subbank_shift_%.lib: scripts/handoff/subbank_views.tcl $(SUBBANK_SDC) $(SUBBANK_ODB) \
-    $(abspath $(SUBBANK_VIEWS))/llc_subbank_%.spef
-	$(HANDOFF_ENV) BUILD_DIR=$(SUBBANK_BUILD) SDC_FILE=$(SUBBANK_SDC) VIEW_MODE=shift VIEW_CORNER=$* \
+    $(abspath $(SUBBANK_VIEWS))/llc_subbank_%.spef $(ICG_LIBERTY_FILES)
+	$(HANDOFF_ENV) $(HANDOFF_SHIFT_ENV) BUILD_DIR=$(SUBBANK_BUILD) SDC_FILE=$(SUBBANK_SDC) VIEW_MODE=shift VIEW_CORNER=$* \
 	  openroad -no_init -no_splash -exit $< > $(SUBBANK_VIEWS)/shift_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SUBBANK_VIEWS)/shift_$*.log; exit 1; }
 
@@ -55,8 +56,8 @@ $(SUBBANK_VIEWS)/llc_subbank_chains.tsv: scripts/handoff/chain_map.py scripts/sc
 	  || { rm -f $@; tail -20 $(SUBBANK_VIEWS)/chains.log; exit 1; }
 
 $(SUBBANK_VIEWS)/llc_subbank_phases.tsv: scripts/handoff/phase_map.tcl $(SUBBANK_SDC) $(SUBBANK_ODB) \
-    $(SUBBANK_VIEWS)/llc_subbank_chains.tsv
-	$(HANDOFF_ENV) LEVEL=llc_subbank ODB=$(SUBBANK_ODB) SDC_FILES=$(SUBBANK_SDC) CHAIN_MAP=$(word 4,$^) PHASE_MAP=$@ \
+    $(SUBBANK_VIEWS)/llc_subbank_chains.tsv $(ICG_LIBERTY_FILES)
+	$(HANDOFF_ENV) $(HANDOFF_SHIFT_ENV) LEVEL=llc_subbank ODB=$(SUBBANK_ODB) SDC_FILES=$(SUBBANK_SDC) CHAIN_MAP=$(word 4,$^) PHASE_MAP=$@ \
 	  openroad -no_init -no_splash -exit $< > $(SUBBANK_VIEWS)/phases.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SUBBANK_VIEWS)/phases.log; exit 1; }
 
@@ -105,8 +106,8 @@ $(SLICE_VIEWS)/llc_slice_chains.tsv: scripts/scan/trace_chains.py $(SLICE_VIEWS)
 	  || { rm -f $@; tail -20 $(SLICE_VIEWS)/chains.log; exit 1; }
 
 $(SLICE_VIEWS)/llc_slice_phases.tsv: scripts/handoff/phase_map.tcl $(SLICE_SDC) $(SLICE_SCAN_SDC) $(SLICE_ODB) \
-    $(SLICE_VIEWS)/partition.stamp $(SLICE_VIEWS)/llc_slice_chains.tsv
-	$(HANDOFF_ENV) LEVEL=llc_slice ODB=$(SLICE_ODB) PARTITION_DIR=$(SLICE_PARTITION_DIR) \
+    $(SLICE_VIEWS)/partition.stamp $(ICG_LIBERTY_FILES) $(SLICE_VIEWS)/llc_slice_chains.tsv
+	$(HANDOFF_ENV) $(HANDOFF_SHIFT_ENV) LEVEL=llc_slice ODB=$(SLICE_ODB) PARTITION_DIR=$(SLICE_PARTITION_DIR) \
 	  SDC_FILES="$(SLICE_SDC) $(SLICE_SCAN_SDC)" CHAIN_MAP=$(lastword $^) PHASE_MAP=$@ \
 	  openroad -no_init -no_splash -exit $< > $(SLICE_VIEWS)/phases.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SLICE_VIEWS)/phases.log; exit 1; }

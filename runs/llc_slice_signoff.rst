@@ -233,3 +233,26 @@ Hand-off views
 --------------
 
 ``make handoff SLICE_PARTITION_DIR=build/llc_subbank/early_views`` gathers both levels' views in ``build/handoff``. Its first run on this build named the scan maps under ``/slice/``, since the list was expanded before ``mk/scan.mk`` set the scan folder, and it did not write the top's constraints by mode; the list is now expanded when used, and the target writes the top's SDC of each mode first. The top's three SDCs are written from its database with the early views that it was built on.
+
+Shift timing behind clock gates
+-------------------------------
+
+Besides an unconditioned CLK to GCLK arc, the kit's ICG cells have one for the falling edge alone under ``when : "(ENA) + (!ENA * SE)";``. With ``scan_en`` held at 1 that condition is true, OpenSTA disables the unconditioned arc (``Disabled by constant`` in ``report_edges``), and our own shift timing, unlike sign-off, left every register behind a gate without a rising clock. Flat timing, the partition's shift views and the phase maps now read copies of the SEQ Liberty without that line, which ``make icg-liberty`` writes to ``build/liberty`` (SS and FF, L, R and SL) with ``scripts/liberty/icg_open.py``; the generator stops when a gate lacks the line or a cell that is no clock gate has it, and ``make icg-liberty-selftest`` checks both. The counts were taken in shift at SS on copies of the routed databases, the partition from its final netlist and SPEF, the top from ``final.odb`` and ``final.spef`` with the partition's view; a register counts as clocked when a rising edge reaches its clock pin (``arrival_max_rise``). ``scripts/flat/run_flat.py --runs "shift:ss shift:ff"`` on the same copies still passes, with setup +793.7 to +743.9 ps and hold +36.2 to +26.7 ps at SS and +8.8 to +6.8 ps at FF, and the partition's shift view at SS gains arcs on 772 pins, among them the setup of ``scan_in`` and the clock-to-output of ``scan_out[0]`` and ``scan_out[2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - registers
+     - without a rising clock, kit / copies
+     - unconstrained endpoints, kit / copies
+   * - ``llc_subbank``
+     - 6,468 (12 fakerams)
+     - 5,118 / 0
+     - 5,630 / 0
+   * - ``llc_slice``
+     - 10,678 (33 lockup latches)
+     - 8,181 / 0
+     - 8,623 / 3
+
+The three endpoints left in the top are the D pins of ``u_regs.clk_side_up_reg``, ``u_test.reset_stage_1_reg`` and ``u_test.u_scan_en_sync.stage_1_reg``, unconstrained before as well. The hand-off has not been gathered again, and flat timing's func and capture runs have not been repeated with the copies.

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../../flow/common/platform.tcl
+source [file dirname [info script]]/../liberty/icg_open.tcl
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(SDC_MODE)

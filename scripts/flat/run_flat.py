@@ -25,6 +25,7 @@ def parse_args():
     parser.add_argument("--partition-spef-ss", required=True)
     parser.add_argument("--partition-spef-ff", required=True)
     parser.add_argument("--sdc", required=True, nargs="+")
+    parser.add_argument("--icg-liberty", required=True, help="folder of the SEQ Liberty copies from icg_open.py")
     parser.add_argument("--runs", default=" ".join(f"{m}:{c}" for m in MODES for c in CORNERS),
                         help="mode:corner pairs; any left out counts as not run")
     parser.add_argument("--jobs", type=int, default=2)
@@ -50,7 +51,8 @@ def run_sta(args, mode, corner, run_dir):
                FLAT_TOP_SPEF=args.top_spef,
                FLAT_PARTITION_NETLIST=args.partition_netlist,
                FLAT_PARTITION_SPEF=getattr(args, f"partition_spef_{corner}"),
-               FLAT_SDC=" ".join(args.sdc))
+               FLAT_SDC=" ".join(args.sdc),
+               ICG_LIBERTY_DIR=str(Path(args.icg_liberty).resolve()))
     start = time.monotonic()
     with open(run_dir / "sta.log", "w") as log:
         process = subprocess.Popen(["sta", "-no_splash", "-threads", str(args.threads), "-exit", str(SCRIPT)],
@@ -175,6 +177,8 @@ def main():
         for path in inputs:
             if not Path(path).is_file() or Path(path).stat().st_size == 0:
                 failures[(mode, corner)].append(f"missing input {path}")
+        if not Path(args.icg_liberty).is_dir():
+            failures[(mode, corner)].append(f"missing input {args.icg_liberty}")
 
     ready = [run for run in runs if not failures[run]]
     for mode, corner in runs:
@@ -190,6 +194,7 @@ def main():
     lines = [f"Flat timing of {args.top_netlist} with {args.partition_netlist} in u_bank_0 to u_bank_7",
              f"SPEF: top {args.top_spef}, partition {args.partition_spef_ss} (ss) and {args.partition_spef_ff} (ff)",
              f"SDC: {' '.join(args.sdc)}; setup at ss, hold at ss and ff; slacks in ps",
+             f"SEQ Liberty: {args.icg_liberty}, the kit's with the clock gates' CLK to GCLK condition removed",
              ""]
     for mode, corner in runs:
         figures = {"crossing": {}, "boundary": {}}

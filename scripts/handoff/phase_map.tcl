@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../../flow/common/open.tcl
+source [file dirname [info script]]/../liberty/icg_open.tcl
 
 set level $::env(LEVEL)
 set_thread_count $::env(THREADS)

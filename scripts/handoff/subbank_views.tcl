@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../../flow/common/open.tcl
+source [file dirname [info script]]/../liberty/icg_open.tcl
 
 set build $::env(BUILD_DIR)
 set views $build/views
