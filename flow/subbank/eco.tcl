@@ -3,9 +3,9 @@ source [file dirname [info script]]/band.tcl
 
 # ECO ON THE ROUTED PARTITION
 # One round of repair on the routed database's own parasitics: slew, setup and hold. Cells that repair leaves
-# alone stay where they are, and so do the wires of every net whose pins repair leaves alone, the clock nets among
-# them. The changed nets get a new global route of their own and the detailed router completes them among the
-# wires that stay.
+# alone stay where they are, and so do the global-route guides of every net whose pins repair leaves alone, the
+# clock nets among them. The changed nets get new guides from an incremental global route, and the detailed
+# router routes the partition again on the guides.
 
 set build $::env(BUILD_DIR)
 set_thread_count 12
@@ -143,23 +143,18 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed] nets changed"
 
 # ROUTE
+# A first version kept the wires of the unchanged nets. After its first pass the detailed router found 8,149
+# pins not reached and stopped on 3,212 broken nets (checkConnectivity). Every wire is therefore taken out, and
+# the partition is routed again on guides that are new only for the changed nets, so that the other nets keep
+# their paths.
 global_route -end_incremental -congestion_report_file $build/6_2_eco.congestion.rpt
-set stale 0
-foreach net $changed {
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stale
-  }
-}
-set unrouted 0
+set destroyed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr destroyed
 }
-puts "eco: $stale changed nets still had wires, which were taken out; $unrouted nets to route"
-# The router completes the unrouted nets among the wires that stay. A trial on the earlier build took its first
-# two passes from 881 to 271 markers.
+puts "eco: wires of $destroyed nets taken out"
 detailed_route -output_drc $build/6_2_eco.drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
 check_antennas
 
