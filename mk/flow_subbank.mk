@@ -12,7 +12,7 @@ SUBBANK_SYNTH_ENV := $(SUBBANK_ENV) RTL_FILES="$(SUBBANK_RTL)" SYNTH_FLAVOURS="$
                      SCAN_ENABLE=scan_en
 
 .PHONY: subbank-route-picture
-.PHONY: subbank-early-views subbank-synth subbank-floorplan subbank-gp subbank-place subbank-scan subbank-cts subbank-groute subbank-route subbank-eco subbank-vt subbank-final \
+.PHONY: subbank-early-views subbank-synth subbank-floorplan subbank-gp subbank-place subbank-scan subbank-cts subbank-groute subbank-route subbank-eco subbank-vt subbank-clock-eco subbank-final \
         subbank-views subbank-early subbank-sizes subbank-image FORCE
 
 # STAMPS
@@ -50,7 +50,10 @@ $(SUBBANK_BUILD)/6_2_eco.stamp: $(SUBBANK_BUILD)/6_route.odb FORCE
 $(SUBBANK_BUILD)/6_3_vt.stamp: $(SUBBANK_BUILD)/6_2_eco.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/vt.tcl $(SUBBANK_FLOW)/vt_apply.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
-$(SUBBANK_BUILD)/7_final.stamp: $(SUBBANK_BUILD)/6_3_vt.odb FORCE
+$(SUBBANK_BUILD)/6_4_clock.stamp: $(SUBBANK_BUILD)/6_3_vt.odb FORCE
+	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/clock_eco.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
+
+$(SUBBANK_BUILD)/7_final.stamp: $(SUBBANK_BUILD)/6_4_clock.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/final.tcl flow/common/stream.py $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_BUILD)/views.stamp: $(SUBBANK_BUILD)/7_final.odb FORCE
@@ -119,6 +122,12 @@ $(SUBBANK_BUILD)/6_3_vt.odb: $(SUBBANK_BUILD)/6_3_vt.stamp
 	  || { rm -f $@; tail -20 $(SUBBANK_BUILD)/6_3_vt_apply.log; exit 1; }
 	@cat $(SUBBANK_BUILD)/6_3_vt.before.txt $(SUBBANK_BUILD)/6_3_vt.after.txt
 
+# Register clock pins over the slew limit move to a leaf buffer of the same net, and the partition is routed again.
+$(SUBBANK_BUILD)/6_4_clock.odb: $(SUBBANK_BUILD)/6_4_clock.stamp
+	$(SUBBANK_ENV) openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/clock_eco.tcl > $(SUBBANK_BUILD)/6_4_clock.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SUBBANK_BUILD)/6_4_clock.log; exit 1; }
+	@cat $(SUBBANK_BUILD)/6_4_clock.before.txt $(SUBBANK_BUILD)/6_4_clock.after.txt
+
 # The GDS keeps every cell as an instance of the kit's own layout. The fakerams have none and stay empty.
 SUBBANK_LEFS = $(shell TMPDIR=/tmp tclsh <<< 'source flow/common/platform.tcl; puts [concat $$tech_lef [cell_lefs $$vt_flavours] [macro_lefs]]')
 SUBBANK_GDS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -163,6 +172,7 @@ subbank-groute: $(SUBBANK_BUILD)/6_1_groute.odb
 subbank-route: $(SUBBANK_BUILD)/6_route.odb
 subbank-eco: $(SUBBANK_BUILD)/6_2_eco.odb
 subbank-vt: $(SUBBANK_BUILD)/6_3_vt.odb
+subbank-clock-eco: $(SUBBANK_BUILD)/6_4_clock.odb
 subbank-final: $(SUBBANK_BUILD)/7_final.odb
 subbank-views: $(SUBBANK_BUILD)/views/llc_subbank.lef
 subbank-early-views: $(SUBBANK_BUILD)/early_views/llc_subbank.lef

@@ -3,7 +3,7 @@ source [file dirname [info script]]/../common/open.tcl
 set build $::env(BUILD_DIR)
 set_thread_count 6
 read_kit {ss ff}
-read_db $build/6_3_vt.odb
+read_db $build/6_4_clock.odb
 
 # PORT NET NAMES
 # The ECO's port buffers moved each output port onto a new net and left the port's name on the driver's net,
