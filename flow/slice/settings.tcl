@@ -40,9 +40,27 @@ set CLOCK_ROOT_BUFFER BUFx12f_ASAP7_75t_R
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CLOCK_DELAY_BUFFER BUFx4_ASAP7_75t_R
 set CLOCK_MUX_MASTER AO21x2_ASAP7_75t_R
-set CLOCK_MUX_LOCATION {322.0 124.0}
-set CLOCK_STEP_PS 20.0
+set CLOCK_MUX_LOCATION [list [expr {$DIE_WIDTH / 2}] [expr {($SPINE_BOTTOM + $SPINE_TOP) / 2}]]
+set CLOCK_REPEATER_PITCH 115.0
+set CLOCK_STEP_PS 30.0
 set CLOCK_TOLERANCE_PS 15.0
+
+# Group trunks
+# Each trunk drops from the cluster to the trunk line, runs out to a branch point on either side and on to two
+# taps, back at the cluster's height. Each tap clocks the band of the spine around it.
+set CLOCK_TRUNK_DROP 24.0
+set CLOCK_BRANCH_X {165.0 485.0}
+set CLOCK_TAP_X {85.0 245.0 405.0 565.0}
+
+# Gate level and leaves
+set CLOCK_GATE_MASTER ICGx4_ASAP7_75t_R
+set CLOCK_STAND_IN BUFx4_ASAP7_75t_R
+set CLOCK_GATE_FLOPS 64
+set CLOCK_GATE_CLUSTER_SIZE 4
+set CLOCK_GATE_CLUSTER_DIAMETER 30.0
+set CLOCK_LEAF_BUFFER BUFx12f_ASAP7_75t_R
+set CLOCK_LEAF_FLOPS 20
+set CLOCK_LEAF_DIAMETER 20.0
 
 set HOLD_MARGIN 10
 

@@ -1,0 +1,177 @@
+Clock distribution of the slice top
+===================================
+
+This run built the top's new clock distribution (slice floorplan, Clock distribution, as amended by rows C1 to C10 of the design review) in the clock stage, and measured it on a trial build of the 650 x 408 um outline in a build folder of its own. The trial stands on the partition's early views, whose SRAMs have typical timing only, so every figure at the partition boundary is an estimate. Figures are late arrivals at SS on the trial route's parasitics, as the stage reports them, unless they are called midway or FF.
+
+::
+
+  make slice-place SLICE_BUILD=$TRIAL SLICE_PARTITION_DIR=build/llc_subbank/early_views SLICE_THREADS=3
+  make slice-clock-tree SLICE_BUILD=$TRIAL SLICE_PARTITION_DIR=build/llc_subbank/early_views SLICE_THREADS=3
+  make slice-global-route SLICE_BUILD=$TRIAL SLICE_PARTITION_DIR=build/llc_subbank/early_views SLICE_THREADS=3
+
+The stage was developed in eight runs on copies of the placed trial, some of them stopped early, before the make target ran on the committed script. The new clock settings changed ``flow/slice/settings.tcl``, so make placed the trial again from the floorplan before the clock stage, and the placed database came out identical to the first one.
+
+The stage as built
+------------------
+
+The stage follows the plan's order, with these differences:
+
+- The select and phase terms at the cluster take ``test_mode`` and ``scan_en`` through BUFx4 buffers of their own. Both nets arrived with 200 to 300 ps of slew, which OpenSTA carried through the held side inputs into the mux outputs (114 ps in the mux on the first run, 80 ps after).
+- The ``clk`` root buffer and its repeater at y 102 go in before the tree. Put in afterwards, they came behind two BUFx6f that the builder's wire repair had strung along the bare climb.
+- A functional gate is also cloned when its flops lie more than 60 um apart, and a stand-in takes at most 64 flops within 60 um of one band. With no width limit the leaves of ``u_snoop.u_pick_gate`` reached registers 120 um away with 117 ps of clock pin slew, and with 90 um the stand-ins came 30 to 50 ps later than the gates. The stage ends with 100 clones and 126 stand-ins, against about 80 and 40 in the plan.
+- The builder keeps the stand-ins as sinks of the tap nets. It puts a root buffer of its own on every net it is given and built three column levels below the larger taps, so a register passes two stages more than in the plan's table. Taps without registers of their group in their band are not built.
+- The taps and the gate-level cells are trimmed before the register delay. Delay buffers after the earlier taps bring each tap to its group's latest, and delay buffers ahead of the earlier gate-level cells bring each one to its group's latest. Without them the gate-level cells of one group lay up to 120 ps apart, and the groups spread over 56 to 112 ps.
+- On the trial route the group means are trimmed again, in whole register delay buffers and then in trim buffers ahead of the earliest gate-level cells, before the pins are balanced as before. The balance's first pass counts in 50 ps a buffer, so a pin up to 25 ps early then takes one more delay buffer.
+- The clock gate skew of the old stage now runs after setup repair. Run before repair, it gave 21 gates delay buffers for enables that repair closed anyway, and their registers came up to 120 ps late against their group.
+- The trunk and branch layers (M6 along the spine, M5 across it, M7 up the channel) are left to the global router, which routes the clock on M4 to M7.
+- The stage stops when a group's tree alone is later than the far pins plus the insertion by more than ``CLOCK_TOLERANCE_PS``, so that an estimate within the tolerance does not stop the build.
+- The ECO's trim on its extracted parasitics is not built, since it belongs to the ECO stage.
+
+Tool lines
+----------
+
+From the clock stage of the make run:
+
+::
+
+  clock_tree: muxes of groups 1 to 3 rebuilt with clk on A1, 2 shared gates removed
+  clock_tree: 29 clock cells moved to the cluster at (325.0, 204.0)
+  clock_tree: 305 gate-level cells, 100 gate clones and 126 stand-ins
+  [INFO CTS-0010]  Clock net "clock_group_0_tap_0_net" has 47 sinks.
+  [WARNING CTS-0041] Net "clock_group_0_tap_3_net" has 1 sinks. Skipping...
+  clock_tree: a gate-level delay buffer adds 31.6 ps
+  clock_tree: common register arrival 780.2 ps at SS, insertion delay 334.6 ps
+  clock_tree: top chains relinked by clock leaf, 645 buffers of the old links removed
+  clock_tree: group 2 takes 0 register delay and 30 trim buffers on the route
+  7_clock_tree_before_repair: setup wns by corner (ps) ss -469.2, ff 202.4, tns -435193.8, hold wns ss -85.7, ff -71.2
+  clock_tree: 17 delay buffers ahead of 17 clock gates
+  7_clock_tree: setup wns by corner (ps) ss 0.4, ff 251.8, tns 0.0, hold wns ss 20.2, ff 20.0
+
+The builder skips 17 nets with a single sink (CTS-0041), 16 of them stand-ins or clones with one flop that the width limit split off, and the tap of group 0 over x 485 to 650, whose two flops sit behind one stand-in. Those cells drive their flops directly.
+
+The stage's report (``7_clock_tree.clock.txt``) ends:
+
+::
+
+  group   registers  earliest    latest    spread      mean
+  0            2601     782.8     844.0      61.1     805.5
+  1            2717     788.5     832.6      44.1     807.3
+  2            2668     773.5     827.9      54.4     801.3
+  3            2612     789.4     835.8      46.4     803.2
+  group means 801.3 to 807.3 ps, 6.0 ps apart
+
+  pin             group    ss pin ss target   offset    ff pin ff target   offset
+  u_bank_0/clk        0     470.7     470.9     -0.2     284.1     288.5     -4.4
+  u_bank_6/clk        0     474.7     470.9     +3.8     270.1     288.5    -18.3
+  u_bank_7/clk        1     483.9     472.8    +11.2     286.2     283.9     +2.3
+  u_bank_1/clk        1     491.7     472.8    +18.9     284.6     283.9     +0.7
+  u_bank_4/clk        2     486.4     466.7    +19.7     296.6     279.1    +17.5
+  u_bank_2/clk        2     475.0     466.7     +8.3     270.0     279.1     -9.1
+  u_bank_3/clk        3     482.4     468.7    +13.7     282.0     286.7     -4.7
+  u_bank_5/clk        3     486.6     468.7    +17.9     276.7     286.7    -10.0
+
+  corner      mean  farthest    offset  over 35  over 62  register
+  ss         748.3     769.9      21.6        0        0  u_xbar.out_data\[47\]_reg/CLK of 1251
+  ff         433.4     454.6      21.1        0        0  u_xbar.out_data\[128\]_reg/CLK of 1251
+
+  largest 84.5 ps at SS, u_test.g_chain\[3\].g_link\[0\].u_lockup.u_latch/CLK, 59 pins over 45 ps
+  2811 instances named hold*
+
+Figures
+-------
+
+The clock stage column is the make run on the committed script, on the trial route's parasitics. The global route column is the global route stage that followed it, on its own route. The last build's figures are those of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - last build
+     - target
+     - trial, clock stage
+     - trial, global route
+   * - mean register arrival
+     - 817 ps, 758 ps midway
+     - ``292 + I``, 550 to 690 ps (estimate)
+     - 801 to 807 ps, 748 ps midway
+     - 807 to 830 ps
+   * - registers of one group, earliest to latest
+     - 89 to 185 ps
+     - 40 ps
+     - 44 to 61 ps
+     - 45 to 105 ps
+   * - group means
+     - 23 ps apart
+     - 15 ps apart
+     - 6.0 ps apart
+     - 23.3 ps apart
+   * - partition pins against their group's mean less ``I``, at SS
+     - within 17 ps at global route, 0 to 66 ps late on the sign-off's parasitics
+     - within 15 ps
+     - -0.2 to +19.7 ps (FF -18.3 to +17.5 ps)
+     - -7.5 to +9.1 ps
+   * - port registers from the mean, midway
+     - 117.1, 102.3 and 91.4 ps at SS, TT and FF
+     - 35 ps at each corner
+     - 21.6 ps at SS, 21.1 ps at FF
+     - not measured
+   * - register clock pin slew
+     - 43.7 ps at TT
+     - 45 ps at SS
+     - 84.5 ps at SS, 59 pins over 45 ps
+     - not measured
+   * - hold buffers, counted by instance name
+     - 10,157 after the clock stage, 17,057 after global route
+     - 3,000 after global route, at most 500 added there (estimate)
+     - 2,811
+     - 4,170, of which 1,359 added there
+
+The partition's insertion at SS is 334.6 ps in the early views, so ``292 + I`` would be 627 ps. The clock stage met the targets for the group means and the port registers, and its hold buffers are within the whole budget. It missed the latency, the spread within a group, three of the eight pins by 3 to 5 ps, and the clock pin slew. After global route the group means, the spread and the hold buffers miss their targets as well. A first make run of the same stage, which still built a tap for group 2 over x 485 to 650 with no registers behind it, gave spreads of 43 to 62 ps, means 4.5 ps apart, pins within 13 ps at SS and 3,175 hold buffers, so the pins' last 5 ps lie within what changes from run to run.
+
+Cause and fix
+-------------
+
+The latency is about 180 ps above the plan. On the flow's clock wire estimate, which uses M5 for every clock net, a BUFx12f stage over 115 um costs 73 to 76 ps against the plan's 46 ps, so the far pins arrive at 470 ps rather than 292 ps, and with 334.6 ps of insertion the common arrival is 780 ps at placement and 805 ps on the trial route. The groups' own trees came to 712 to 777 ps before any register delay, since the mux still takes 80 ps, the builder adds a root buffer on every net it builds and a third column level below the larger taps, and the gate-level trim lifts every cell to the latest of its group. The register delay therefore ended at four BUFx4 in all, not 3 to 7 a group. The trial route did not bear out the plan's expectation that routed branches run faster than the estimate. The branch to ``u_bank_0`` came 47 ps later on the first trial route than on placement.
+
+The spread within a group fell from 56 to 112 ps after the taps were trimmed to 44 to 61 ps with the gate-level trim (444 trim buffers). What remains is the spread below single gate-level cells and cells that the trim overshot by up to 20 ps, since a trim buffer moves its neighbours on the same column net as well. The relinked chains and the smaller spread took the hold buffers at the clock stage from 10,157 to 2,811. The 30 worst clock pins of the first make run all hang on leaves below stand-ins, where the builder put 5 to 17 flops up to 70 um from their leaf buffer despite the 20 um diameter, and the worst is a lockup latch of chain 3. The ECO gives each register clock pin over 50 ps at SS a buffer of its own.
+
+The global route stage routes the top again from scratch and balances only the partition pins, so the group means moved apart again, to 23.3 ps (38.6 ps after the first make run), and group 3's spread grew to 105 ps. Its worst setup path, -28.6 ps at SS, runs from ``u_xbar.column_select[21]_reg`` to ``u_xbar.out_data[14]_reg``, whose capture clock arrived 109 ps before the launch clock. Hold at FF ended at 10.8 ps against the 20 ps margin, from ``u_bank_6`` into ``u_xbar.g_buffer[6].flit_0_here[228]_reg``, and global route added 1,359 hold buffers against the 500 allowed. After the first make run the same stage ended at +20.1 ps of setup and 3,886 hold buffers. The group means need the same trim in the global route stage as on the trial route, and then on the ECO's extracted parasitics, before the hold budget can hold. The global route stage was not changed in this run.
+
+Not checked
+-----------
+
+- No sign-off run was made, so sign-off's own port skew at SS, TT and FF, its clock pin slew at TT and its equivalence check of the rebuilt muxes, the new select and phase terms and the gate clones are open. The rebuilt gates compute the same functions as those they replace.
+- Shift was not timed beyond the hold repair with ``scan_en`` free, and ``make scan-sim-slice`` and ``make flat-timing`` were not run, so C2, C4, C5 and C10 stand on the review's reasoning alone.
+- The power of the new tree was not measured.
+- The figures at the partition pins rest on the early views (insertion 334.6 ps at SS). The partition's final views will give another insertion, and the ECO, which is to trim the register delay and the pins on its extracted parasitics, was not changed.
+- TT is not a corner of the flow, so the port register figure at TT is missing.
+
+Run times
+---------
+
+All runs used 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - peak memory
+   * - floorplan, pins and grid again after the settings changed
+     - 26 s, 14 s and 410 s
+     - 5.2 GB
+   * - global and detailed placement again
+     - 488 s and 40 s
+     - 1.8 GB
+   * - clock stage, first make run
+     - 876 s
+     - 4.3 GB
+   * - clock stage, committed script
+     - 904 s
+     - 4.3 GB
+   * - global route, after each clock stage
+     - 691 s
+     - 6.3 GB
+   * - development runs of the clock stage on copies of the placed trial
+     - 105 to 753 s
+     - 4.3 GB
