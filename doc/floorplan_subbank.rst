@@ -205,21 +205,18 @@ Area
 
    * - item
      - plan (um2)
-     - placed (um2)
+     - routed (um2)
    * - macros
      - 6,216
      - 6,216
    * - standard cells
      - about 4,000
-     - 5,026
-   * - tie cells holding SI low
-     - none
-     - 281
+     - 5,569
    * - taps and row ends
      - none
-     - 79
+     - 106
    * - utilisation of the core
      - 53%
-     - 61.5%
+     - 56.8%
 
-The plan's 53% counted macros and about 4,000 um2 of cells. Synthesis of the current RTL gives 4,849 um2 in 30,824 cells (6,427 flops), and repair at placement brings the cells to 5,026 um2. The tie cells go when the chains are stitched, which leaves 60%. The clock tree and its 2,205 hold buffers took the partition to 63.4%, and repair at global route to 63.8% with 5,737 um2 of cells (``make subbank-views``, runs/llc_subbank_route.rst). The outline stays 150 x 130 um, since the centre gap between the inner data macros, not more area, cleared global route (runs/llc_subbank_congestion.rst).
+The plan's 53% counted macros and about 4,000 um2 of cells. Synthesis of the current RTL gives 4,905 um2, which at 53% needs the 20,950 um2 core of the 150 x 144 um outline. The clock tree, hold buffers and repair took the cells to 5,569 um2 in the routed partition, 56.8% of the core (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um). The first build at 150 x 130 um reached 63.8%.

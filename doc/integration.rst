@@ -96,6 +96,9 @@ The port budgets count from the mean clock arrival at the registers of the slice
    * - partition insertion delay at SS, in the views that the current top was balanced to
      - 267 to 426 ps
      - ``runs/llc_slice_route.rst``, Rebuild on the partition's early views
+   * - partition insertion delay at SS, in the final views of the rebuilt partition
+     - 262 to 429 ps (estimate)
+     - ``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um (``make subbank-views``)
    * - mean clock arrival at the port registers of ``clk`` at SS
      - 0.758 ns, latest 0.875 ns
      - ``runs/llc_slice_signoff.rst``, fourth sign-off run
@@ -222,7 +225,7 @@ The chain maps are traced on the hand-off netlists and checked against the chain
      - ``runs/llc_slice_signoff.rst``, third sign-off run (``make scan-sim-slice``)
    * - partition chain lengths
      - 4 x 1,614 bits
-     - ``runs/llc_subbank_route.rst``, sign-off after the threshold-voltage stage
+     - ``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um (``make scan-sim-subbank``)
 
 Power
 -----
@@ -239,17 +242,17 @@ The analysis of the top draws the current of each partition at its M6 pin straps
      - drop
      - run
    * - func, partition
-     - 50.51 mW on the workload
-     - 1.73% VDD, 1.24% VSS (open)
-     - ``runs/llc_subbank_route.rst``, sign-off after the threshold-voltage stage
+     - 49.86 mW on the workload
+     - 0.48% VDD, 0.52% VSS
+     - ``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um
    * - func, slice
      - 419.9 mW, of which 404.1 mW in the eight partitions and 15.8 mW in the spine
      - 1.43% VDD, 1.48% VSS
      - ``runs/llc_slice_signoff.rst``, fourth sign-off run
    * - shift, each 2 ns window
      - 1.25 times the window's power in the shift simulation
-     - 0.626% partition, 0.879% top
-     - ``runs/llc_slice_signoff.rst``, third sign-off run (``make shift-ir``)
+     - 0.612% partition, 0.879% top (the top with the first partition)
+     - ``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um, and ``runs/llc_slice_signoff.rst``, third sign-off run (``make shift-ir``)
 
 The SRAMs count at the specification's power in both analyses: 3.0 mW for a ``fakeram_256x128`` and 0.8 mW for a ``fakeram7_64x28`` or ``fakeram7_64x21`` at one access a clock, and 0.1 mW idle (``[power]`` in ``signoff/llc_subbank.toml``). In func they count on top of the clock energy of their Liberty views, which overstates the partition's drop. ``runs/llc_slice_power.rst`` gives the trial grids behind the top's figure.
 
@@ -258,12 +261,12 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, which stands for all corners with a 10% derate in place of 5%. Timing figures on paths into or out of a macro are therefore estimates, and so is any view that contains such paths, at both levels and at all corners. The drop figures rest on the SRAMs at the specification's power and are estimates too. The kit has no layout of the SRAMs, so their cells are empty in the GDS.
 
-The current top was built on views of the partition taken at its global route, and its timing figures are estimates until it is built again on the final partition views. Flat timing reads the final netlist and SPEF of the partition in their place.
+The current top was built on views of the first partition taken at its global route, and its timing figures are estimates until it is built again on the final views of the rebuilt partition. Flat timing reads the final netlist and SPEF of the partition in their place.
 
 Not signed off
 --------------
 
-Neither level is signed off. These items stand open in ``signoff/pending``:
+The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The slice is not. These items stand open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -271,20 +274,8 @@ Neither level is signed off. These items stand open in ``signoff/pending``:
    * - item
      - figure
      - run
-   * - ``llc_subbank:slack``
-     - setup -25.4 ps at SS on 41 endpoints
-     - ``runs/llc_subbank_route.rst``
-   * - ``llc_subbank:ir``
-     - drop over the partition's share at the tag macros (see Power)
-     - ``runs/llc_subbank_route.rst``
-   * - ``llc_subbank:electrical``
-     - 88 pins over the 0.32 ns slew limit at SS
-     - ``runs/llc_subbank_route.rst``
-   * - ``llc_subbank:clocks``
-     - clock pin slew 92.5 ps at TT against 60 ps
-     - ``runs/llc_subbank_route.rst``
    * - ``llc_slice:levels``
-     - the partition's run is open, and the top stands on the early partition views
+     - the current top stands on early views of the first 150 x 130 um partition and is to be built again on the new partition
      - ``runs/llc_slice_signoff.rst``
    * - ``llc_slice:electrical``
      - ``scan_out_port_0/A`` over the slew limit
@@ -293,13 +284,10 @@ Neither level is signed off. These items stand open in ``signoff/pending``:
      - port registers 117.1 ps from their mean arrival at SS against 62.5 ps
      - ``runs/llc_slice_signoff.rst``
    * - ``flat_timing``
-     - setup -46.1 ps at SS at the partition boundary, hold -16.4 ps at FF
+     - setup -46.1 ps at SS at the partition boundary, hold -16.4 ps at FF, with the first partition
      - ``runs/llc_slice_signoff.rst``
 
-Two limits of shift timing are not in that list:
-
-- The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs.
-- In shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has an enabled arc from ``CLK`` to ``GCLK`` for the falling edge only, and OpenSTA drops the unconditional arc once the test enable is held high. Registers behind a clock gate then get no rising clock in shift, so OpenSTA's shift figures and the partition's shift views leave out their paths.
+The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs. Note that in shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has its rising ``CLK`` to ``GCLK`` arc conditioned on its enables, and OpenSTA drops it once the test enable is held high, so that the registers behind a clock gate get no rising clock. Our flat timing and the partition's shift views read copies of the kit's SEQ Liberty without that condition (``make icg-liberty``), and a chip team that times shift with OpenSTA needs the same.
 
 Views
 -----

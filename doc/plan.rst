@@ -127,14 +127,19 @@ Floorplan
 
    * - item
      - first estimate
+     - as built
    * - partition
      - 150 x 130 um, 53% utilization with macros (6,216 um2 of macros, about 4,000 um2 of cells)
+     - 150 x 144 um, the specification's 53% with the 4,905 um2 of cells that synthesis gives; 56.8% once routed
    * - die
      - 650 x 380 um, four columns of 150 um with 10 um channels and edges
+     - 650 x 408 um
    * - spine
      - 100 um tall (y 140 to 240)
+     - 100 um tall (y 154 to 254)
    * - keep-out
      - 30 x 30 um at (470, 175) to (500, 205), no cells and no routing on M1 to M6
+     - 30 x 30 um at (470, 189) to (500, 219), centred in the spine as before
 
 The spine carries about 1,900 wires at its west end. M4 (48 nm pitch) and M6 (64 nm pitch) give 2,083 and 1,562 tracks in 100 um, 3,645 together. Beside the keep-out 70 um remain, 2,551 tracks, for about 1,400 wires. The floorplan notes give the placement, pins and grid of each level.
 
@@ -151,9 +156,13 @@ Cell budget
 
    * - level
      - budget
+     - needed
    * - partition
      - about 28,000 cells at ``CANDIDATES = 16``, about 5,000 flops of which about 3,500 in line buffers
+     - 31,460 at synthesis and 36,542 routed: 21,963 logic cells, 6,456 flops (3,072 in line buffers), 32 clock gates, 1,000 clock buffers, 4,396 repeaters, 125 setup, 2,559 hold and 11 port buffers
    * - spine
      - about 16,000 cells at synthesis and 22,000 placed, with about 6,000 bus repeaters
+     - 36,179 at synthesis and 66,444 routed on the first partition: 22,770 logic cells, 10,678 flops and latches, 2,085 clock buffers, 12,546 repeaters, 17,370 hold and 803 port buffers; the clock distribution of the slice floorplan aims at about 2,850 hold buffers
    * - SLVT
      - at most 32% of cells at every level
+     - 6.4% in the partition, 1.4% in the spine

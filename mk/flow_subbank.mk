@@ -190,7 +190,7 @@ subbank-image: $(SUBBANK_BUILD)/3_place.odb
 	$(SUBBANK_ENV) openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/image.tcl > $(SUBBANK_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(SUBBANK_BUILD)/image.log; exit 1; }
 	klayout -zz -rd boxes_file=$(SUBBANK_BUILD)/3_place.boxes.csv -rd png_file=runs/llc_subbank_place.png \
-	  -rd width=600 -rd height=520 -r flow/common/image.py
+	  -rd width=600 -rd height=576 -r flow/common/image.py
 
 # SIZE BY CANDIDATES
 # Synthesis alone at each accepted CANDIDATES value, for the cell counts in the partition notes.
@@ -204,4 +204,4 @@ subbank-sizes:
 
 # runs/llc_subbank_route.png is generated here from the partition's GDS.
 subbank-route-picture: $(SUBBANK_BUILD)/7_final.odb
-	klayout -zz -r $(SUBBANK_FLOW)/route_picture.py -rd gds_file=$(SUBBANK_BUILD)/7_final.gds -rd png_file=runs/llc_subbank_route.png -rd width=1200 -rd height=1040
+	klayout -zz -r $(SUBBANK_FLOW)/route_picture.py -rd gds_file=$(SUBBANK_BUILD)/7_final.gds -rd png_file=runs/llc_subbank_route.png -rd width=1200 -rd height=1152

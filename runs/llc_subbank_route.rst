@@ -268,3 +268,167 @@ The run took 29 minutes and gave ``SIGNOFF OPEN llc_subbank (not signed off): 23
      - 1.73% on VDD and 1.24% on VSS at ``u_tag_ram_2`` against 0.8%, as before (estimate)
 
 Power was 50.51 mW on the workload. Own checks on the final database: ``make floorplan-final`` passes every target (SLVT 7.0% of logic cells, 2,702 of 38,420, up from 6.1%; utilization 64.0%; chains 4 x 1,614), ``make scan-sim-subbank`` gives ``SCAN SHIFT PASS llc_subbank: chains of 1614, 1614, 1614, 1614 bits, 3356 shifts, order as in the map``, ``make xcheck-subbank`` passes, and ``make shift-ir SHIFT_IR_LEVELS=llc_subbank`` gives 0.626% against 0.8%.
+
+Rebuild at 150 x 144 um
+-----------------------
+
+The partition was built again from its floorplan at the specification's outline of 150 x 144 um (``doc/floorplan_subbank.rst``, Outline and rows), with every fix that the runs above justified put into the one run:
+
+- 0.6 um M5 straps over the macros, for the tag macros' drop (``doc/floorplan_subbank.rst``, Power grid).
+- Wire capacitance estimated at 1.2 times the kit's figure at every stage before routing, the ratio of extracted to estimated capacitance measured on the first rebuild, for the signal wires and for each layer's global-route estimate.
+- Setup repaired 20 ps past sign-off's figure at the clock tree and 25 ps at global route, for what routing costs beyond the calibrated estimate, and the 320 ps slew limit held on every pin, load pins included, from placement on.
+- Leaf clusters of at most 16 registers within 24 um, in place of the tree builder's own choice of 20 within 50 um, for the clock pin slew.
+- The ports buffered before global route rather than in the ECO, so that the ECO starts with every port buffered.
+- An ECO that keeps the global-route guides of every net that it does not change (below).
+
+The stages ran on 4 to 12 threads, with trial runs of the top beside them. Placement met setup to -0.9 ps on the calibrated estimates. The tree gave 164 to 502 ps of latency at SS and the stage inserted 2,076 hold buffers, ending at setup +18.5 ps and hold +9.7 ps. Global route had no overflow (M3 48.0%, M2 39.8% of tracks). On its own parasitics, at 1.2 times the kit's capacitance, it read setup -300.8 ps before repair; repair added 50 slew buffers, 67 setup buffers, 298 resized cells (259 of them to a faster flavour) and 387 hold buffers, and ended at setup +25.3 ps and hold +8.7 ps, with 36,446 cells (5,561.9 um2, SLVT 6.4%). The detailed route took 40 minutes on 12 threads (peak 19.3 GB) and ended clean after its eighth pass (``19774 3648 2930 169 11 2 2 0``).
+
+The routed partition read, on its own SPEF before the ECO:
+
+::
+
+  ss: setup wns 43.5 ps    hold wns 32.4 ps
+  ff: setup wns 198.4 ps   hold wns 4.8 ps
+
+and ``repair_design`` found no slew to repair. The first rebuild read -55.3 ps and 88 slew violations at the same point, so the calibrated estimates and the margins closed the 75 ps that routing had cost.
+
+Clock tree trials
+~~~~~~~~~~~~~~~~~
+
+Three variants of the tree were built on copies of the placed and stitched database in the same run, each through the stage's own repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - hold buffers
+     - setup before repair (ps)
+     - setup after (ps)
+     - latency at SS (ps)
+   * - flow (leaves of 16 within 24 um)
+     - 2,076
+     - -112.2
+     - +18.5
+     - 164 to 502
+   * - clock gates clustered two at a time within 40 um (``-macro_clustering_size 2 -macro_clustering_max_diameter 40``)
+     - 1,709
+     - -93.5
+     - +13.0
+     - 156 to 470
+   * - as the flow, with the builder's balancing delay buffers taken out
+     - 1,267
+     - -160.3
+     - -22.7
+     - 153 to 508
+   * - clock gates two within 40 um, delay buffers taken out
+     - 1,487
+     - -141.0
+     - +10.4
+     - 143 to 489
+
+``-delay_buffer_derate 0.5`` changed nothing. The tree builder treats the 32 clock gates as macro sinks and clusters them four at a time over up to 168 um, so the gated halves of the line buffers (256 registers each) arrive from 156 ps and the ungated registers, behind the builder's delay buffers, up to 500 ps. Removing the delay buffers only turned the spread round. The gate clustering saved 18% of the hold buffers and is the next change to the stage; the flow's variant went on, since its route was already running.
+
+ECO that keeps the guides
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO now estimates every net from placement, reads the extracted SPEF over the estimates, and repairs with the incremental global route open, so that the nets that repair changes get new guides and every other net keeps its own. On this database it had little to do: no slew or setup repair, and 86 hold buffers for the 83 endpoints under the 12 ps margin at FF. With ``scan_en`` free, hold read -53.7 ps at ``ts_now_q[4]_reg/SE`` and repair left -29.1 ps at ``ret_data[80]_reg/SE`` (``RSZ-0064``). Those paths run from the ``scan_en`` port with its input delay of 0, which sign-off holds by case analysis in every mode, so they do not show there. 186 nets changed.
+
+Its first version kept the wires of every unchanged net and let the detailed router complete the 186. After the first pass the router reported 8,149 pins that its wires did not reach and stopped on 3,212 broken nets:
+
+::
+
+  Error: net13345 2 pin not visited #guides = 19
+  Error: checkConnectivity break, net snp_hi[7]
+
+The stage now takes out every wire and routes the partition again on the guides, which the ECO changed only for those 186 nets. That route took 37 minutes on 12 threads (peak 20.9 GB) and ended clean after its sixth pass (``19859 3743 3000 114 2 0``). It moved the timing by less than a picosecond:
+
+::
+
+  before  ss: setup wns 43.5 ps, hold wns 32.4 ps    ff: setup wns 198.4 ps, hold wns 4.8 ps
+  after   ss: setup wns 43.3 ps, hold wns 37.0 ps    ff: setup wns 198.1 ps, hold wns 8.2 ps
+
+The threshold-voltage stage found no setup miss and swapped no cell. The worst setup path left is the ``wb_grant`` port to the enable of ``u_dpath.u_wb_gate.u_icg`` (+43.3 ps), inside the port budget of 400 ps, and the worst hold path a scan link between two line-buffer halves (+8.2 ps at FF).
+
+First sign-off run of the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  make subbank-views
+  signoff run signoff/llc_subbank.toml -j 8 --record
+
+With the partition's rows taken out of ``signoff/pending``, the run took 28 minutes and failed on one check alone, ``clocks``:
+
+::
+
+  FAIL  clocks       12 of 15 items passed, 1469 s
+          fail slew/func/TT: 72.214 ps (at most 60), u_dpath.g_buffer[1].g_half[1].half_q[106]_reg/CLK; 1 of 6456 pins over
+
+Every other check passed, among them slack (setup +12.8 ps at SS, ``wb_grant`` to the enable of ``u_dpath.u_wb_gate.u_icg``, counted from the registers' mean clock arrival; hold +8.2 ps at FF), electrical (no pin over the slew or capacitance limit in any mode or corner, worst 0.290 ns), ir (0.48% on VDD and 0.52% on VSS at ``u_tag_ram_2``, against 1.73% and 1.24%), the port registers' clock skew (35.5 ps at SS against 62.5 ps), drc, lvs, routing and the outline goal (21,600 um2). Power was 49.86 mW on the workload.
+
+The one pin hangs straight on a trunk net of its clock gate's tree, ``clknet_1_0__leaf_u_dpath.g_buffer[1].g_half[1].u_gate.gated_clk``, whose BUFx12 drives eleven leaf buffers and this register through 30.7 fF of wire. The register sits 24 um from the driver at the far end of a branch. A faster flavour of the driver would have given 65.3 ps (SL) and a BUFx16f 61.2 ps, read with the driver swapped in a scratch session on the same SPEF, so the wire, not the driver, sets the slew. The leaf buffer ``clkbuf_leaf_24`` of the same net stands 12.9 um from the register. Hold at the register's D and SI pins was +142.8 and +62.8 ps at FF, so a later clock there costs nothing.
+
+Clock pin ECO
+~~~~~~~~~~~~~
+
+A stage after the threshold-voltage stage (``make subbank-clock-eco``, ``flow/subbank/clock_eco.tcl``) extracts the routed partition, finds every register clock pin over 55 ps at TT, moves it to the nearest leaf buffer on the same net, so that it stays behind the same clock gate, and routes the partition again on its guides, which change only for the nets that lost or gained a pin. It stops if any clock pin is still over 60 ps at TT. On this database it moved the one pin:
+
+::
+
+  clock_eco: u_dpath.g_buffer[1].g_half[1].half_q[106]_reg/CLK moved from clknet_1_0__leaf_u_dpath.g_buffer\[1\].g_half\[1\].u_gate.gated_clk to clknet_leaf_24_u_dpath.g_buffer\[1\].g_half\[1\].u_gate.gated_clk, 12.9 um away
+
+The route on the guides took 46 minutes on 12 threads, with the CI run beside it (peak 20.1 GB), and ended clean after its seventh pass (``19278 3762 2952 73 2 2 0``):
+
+::
+
+  before  tt: setup wns 141.3 ps, hold wns 20.3 ps    clock pins: slowest 72.2 ps, 1 over 55 ps
+  after   tt: setup wns 141.8 ps, hold wns 21.6 ps    clock pins: slowest 45.9 ps, 0 over 55 ps
+
+The final stage read setup +44.0 ps at SS and hold +9.5 ps at FF.
+
+The final views give the partition's ``clk`` pin 262 to 429 ps of insertion at SS (the min and max clock tree paths of the SS view, estimates through the macros), within the 260 to 400 ps that the top's clock plan allows for its middle.
+
+Sign-off of the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  make subbank-views
+  signoff run signoff/llc_subbank.toml -j 8 --record
+
+The run took 31 minutes and gave ``SIGNOFF PASS llc_subbank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first rebuild (150 x 130 um)
+     - this rebuild (150 x 144 um)
+   * - slack, setup at SS
+     - -25.4 ps on 41 endpoints
+     - +13.5 ps (``wb_grant`` to ``u_dpath.u_wb_gate.u_icg/ENA``, from the registers' mean clock arrival)
+   * - slack, hold at FF
+     - +4.3 ps
+     - +9.5 ps (a scan link between two line-buffer halves)
+   * - electrical, slew
+     - 88 pins over 0.32 ns at SS
+     - 0 pins over, worst 0.289 ns at FF
+   * - clocks, clock pin slew at TT
+     - 92.5 ps on 17 pins
+     - 45.9 ps, 0 pins over 60 ps
+   * - clocks, port registers from their mean at SS
+     - passed
+     - 34.9 ps, 0 of 978 over 62.5 ps
+   * - ir (estimate)
+     - 1.73% VDD, 1.24% VSS
+     - 0.48% VDD, 0.52% VSS at ``u_tag_ram_2``
+   * - power on the workload
+     - 50.51 mW
+     - 49.86 mW
+   * - die area
+     - 19,500 um2
+     - 21,600 um2, at the 21,600 um2 goal
+
+Own checks on the final database: ``scripts/check_floorplan.tcl`` passes every target (SLVT 6.4% of logic cells, utilization 56.8% of the 20,950 um2 core, 986 pins on M5 at the south edge, chains of 4 x 1,614 bits with no spread), ``make scan-sim-subbank`` gives ``SCAN SHIFT PASS llc_subbank: chains of 1614, 1614, 1614, 1614 bits, 3356 shifts, order as in the map`` and ``make xcheck-subbank`` gives ``X CHECK PASS llc_subbank: control outputs known for 160 cycles after reset``. ``make shift-ir SHIFT_IR_LEVELS=llc_subbank`` gave 0.612% against 0.8% on the final database before the clock pin ECO, which moved one clock pin. ``make cell-kinds`` counts 36,542 cells (21,963 logic cells, 6,456 flops, 32 clock gates, 1,000 clock buffers, 4,396 repeaters, 125 setup, 2,559 hold and 11 port buffers), against 2,009 clock buffers and 3,498 hold buffers in the first rebuild.
+
+The partition's figures through its macros rest on the fakerams' typical-only views, and its IR and power figures on the specification's macro power, so they are estimates.

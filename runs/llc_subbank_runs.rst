@@ -1,7 +1,7 @@
 Sub-bank runs
 =============
 
-Every run below stops at detailed placement. Slack is func mode at SS with ideal clocks and placement parasitics, hold is read at FF before any hold repair, and every slack through a macro rests on the fakerams' typical-only views.
+Runs 0 to 3 stop at detailed placement, where slack is func mode at SS with ideal clocks and placement parasitics and hold is read at FF before any hold repair. Runs 4 and 5 reached GDS, and their figures are sign-off's on the final layout. Every slack through a macro rests on the fakerams' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -66,5 +66,15 @@ Every run below stops at detailed placement. Slack is func mode at SS with ideal
      - 2
      - 37,676
      - 5,737
+   * - 5
+     - second drop, 150 x 144 um, calibrated estimates
+     - GDS and views, whole sign-off run
+     - +12.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 36,542
+     - 5,569
 
-Run 0 served only to bring up the flow and its entry checks (``llc_subbank_gp_checks.rst``). Runs 1 to 3 are described in ``llc_subbank_place.rst``, the band of run 3 in ``llc_subbank_boundary_band.rst``, and run 4 in ``llc_subbank_congestion.rst`` and ``llc_subbank_route.rst``. Cells exclude ties and taps.
+Run 0 served only to bring up the flow and its entry checks (``llc_subbank_gp_checks.rst``). Runs 1 to 3 are described in ``llc_subbank_place.rst``, the band of run 3 in ``llc_subbank_boundary_band.rst``, run 4 in ``llc_subbank_congestion.rst`` and ``llc_subbank_route.rst``, and run 5 in ``llc_subbank_route.rst`` (Rebuild at 150 x 144 um). Cells exclude ties and taps.

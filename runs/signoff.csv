@@ -18,15 +18,15 @@ llc_slice,wire_length_um,1.53994e+06
 llc_subbank,bench_accept_cycles_for_16,16
 llc_subbank,bench_hit_latency_cycles,7
 llc_subbank,bench_return_gbps,25.6
-llc_subbank,cell_area_um2,5758.12
-llc_subbank,core_area_um2,18875.3
-llc_subbank,die_area_um2,19500
+llc_subbank,cell_area_um2,5569.49
+llc_subbank,core_area_um2,20950.4
+llc_subbank,die_area_um2,21600
 llc_subbank,excepted_endpoints,0
 llc_subbank,exceptions,1
-llc_subbank,hold_slack_ns,0.004293
+llc_subbank,hold_slack_ns,0.009458
 llc_subbank,period_ns,1.25
-llc_subbank,power_mw,50.5138
-llc_subbank,setup_slack_ns,-0.025354
+llc_subbank,power_mw,49.8576
+llc_subbank,setup_slack_ns,0.01353
 llc_subbank,synth_cells,31461
 llc_subbank,timed_endpoints,43203
-llc_subbank,wire_length_um,467874
+llc_subbank,wire_length_um,439797

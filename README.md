@@ -8,35 +8,36 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The design is not signed off. Both levels have GDS, views and a whole sign-off run, and every open item stands in `signoff/pending` with its figure. The partition, after its ECO and a threshold-voltage stage that changes no wire, gives `SIGNOFF OPEN`: it misses setup by 25.4 ps on 41 endpoints, with slew on 88 pins, clock pin slew on 17 pins and IR drop at its tag macros open (runs/llc_subbank_route.rst). The top was built on views of that partition taken at its global route; its whole run gives `SIGNOFF OPEN` with DRC, LVS, equiv, the function checks, slack (setup +3.4 ps, hold +6.8 ps) and IR drop (1.43%) passing, and leaves the port registers' clock arrivals (117.1 ps from their mean against 62.5 ps), one pin over the slew limit and `levels` open (runs/llc_slice_signoff.rst). The top has to be built again on the partition's final views once the partition closes.
+The partition is rebuilt at the specification's outline of 150 x 144 um, with calibrated wire estimates, repair margins for routing, 0.6 um supply straps over its macros and bounded clock leaves. Its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2, so the partition is signed off (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um). The top is not signed off. Its layout was built on views of the first 150 x 130 um partition, and its whole run gives `SIGNOFF OPEN` with the port registers' clock arrivals (117.1 ps from their mean against 62.5 ps), one pin over the slew limit and `levels` open (runs/llc_slice_signoff.rst). It is to be built again on the new partition's final views, at 650 x 408 um, with the clock distribution planned in `doc/floorplan.rst` and worked through in `doc/design_review.rst` (C1 to C10). Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup -25.4 ps (41 endpoints, TNS -0.42 ns), hold passes (+4.3 ps at FF) | `signoff run signoff/llc_subbank.toml` after the threshold-voltage stage, runs/llc_subbank_route.rst |
-| core clock at SS, top | as above | setup +3.4 ps at SS, hold +6.8 ps (worst at FF), every mode, on views of the partition taken at its global route (estimate) | `signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views`, runs/llc_slice_signoff.rst (fourth run) |
-| flat timing across the hierarchy | as above, hold across every phase crossing | func setup -46.1 ps at SS, at the partition boundary (into `u_bank_3`, where the top was balanced to early views); hold +12.2 ps at SS and -16.4 ps at FF (into `u_bank_4`); shift passes and every phase crossing holds (+36.2 ps at SS, +8.8 ps at FF) | `make flat-timing` on the top built on early views with the partition after its threshold-voltage stage, runs/llc_slice_signoff.rst |
-| routing | no marker | partition passes; top routed clean (0 markers after its ECO) | `signoff run`, `make slice-eco` |
-| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 92.5 ps on 17 pins, port registers pass; top slew passes (43.7 ps), port registers of `clk` up to 117.1 ps from the mean at SS (227 of 1,251) | `signoff run` on both levels |
-| partition static IR drop | 0.8% of the supply, the partition's share | 1.73% VDD, 1.24% VSS at the tag macros (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` on the rebuild |
-| slew | 0.32 ns | partition 88 pins over at SS (worst 0.55 ns); top 1 (`scan_out_port_0/A`, 0.371 ns) | `signoff run` on the rebuilt levels |
-| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top | 0.626% partition, 0.879% top (estimates, the SRAMs at the specification's power) | `make shift-ir` on the rebuilt levels |
+| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml` on the rebuild at 150 x 144 um, runs/llc_subbank_route.rst |
+| core clock at SS, top | as above | setup +3.4 ps at SS, hold +6.8 ps (worst at FF), every mode, on views of the first 150 x 130 um partition taken at its global route (estimate) | `signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views`, runs/llc_slice_signoff.rst (fourth run) |
+| flat timing across the hierarchy | as above, hold across every phase crossing | on the current top with the first partition: func setup -46.1 ps at SS at the partition boundary; hold +12.2 ps at SS and -16.4 ps at FF (into `u_bank_4`); shift passes (setup +743.9 ps, hold +26.7 ps at SS and +6.8 ps at FF, with the registers behind clock gates clocked) and every phase crossing holds; not yet run with the rebuilt partition | `make flat-timing`, runs/llc_slice_signoff.rst |
+| routing | no marker | partition passes (0 markers, 0 opens); top routed clean (0 markers after its ECO) | `signoff run`, `make slice-eco` |
+| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top slew passes (43.7 ps), port registers of `clk` up to 117.1 ps from the mean at SS (227 of 1,251) | `signoff run` on both levels |
+| partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` on the rebuild at 150 x 144 um |
+| slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 1 (`scan_out_port_0/A`, 0.371 ns) | `signoff run` on both levels |
+| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top | 0.612% partition (rebuild at 150 x 144 um), 0.879% top (estimates, the SRAMs at the specification's power) | `make shift-ir` |
 | top static IR drop | 1.6% of the supply, the top's share | 1.43% VDD, 1.48% VSS from the bumps of `[power]` (estimate, the partitions at their own run's power) | `signoff run signoff/llc_slice.toml` on the rebuilt top, runs/llc_slice_signoff.rst |
+| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); the current top 650 x 380 um, to be built at 650 x 408 um (265,200 um2) | `signoff run` goals |
 | hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` |
 | return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` |
 | request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` |
-| partition cells | about 28,000 | 31,460 at synthesis, 38,414 routed (28,719 without buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make subbank-final` |
+| partition cells | about 28,000 | 31,460 at synthesis, 36,542 routed (21,963 logic, 6,456 flops, 1,000 clock tree, 4,396 repeaters, 2,559 hold buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make cell-kinds` |
 | spine cells | about 16,000 at synthesis | 36,179 at synthesis, 66,444 routed (33,470 without buffers) | `make slice-synth`, `make slice-final` |
-| SLVT share | at most 32% of cells | partition 7.0%, top 1.4% of logic cells | `make floorplan-final` |
-| partition utilization | at least 53% | 64.0% routed | `make floorplan-final` |
+| SLVT share | at most 32% of cells | partition 6.4%, top 1.4% of logic cells | `make floorplan-final` |
+| partition utilization | at least 53% | 56.8% routed, in 150 x 144 um | `make floorplan-final` |
 | channels | at most 12 um | 10.03 um | `make floorplan-final` |
 | scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% | `make floorplan-final` |
 | global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-final` |
 | RTL line and branch coverage | at least 90% | 99.6% and 99.3% | `signoff run ... --only coverage` (CI) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | passed | `signoff run ... --only mutants` (CI) |
-| no control output unknown after reset | four-state simulation | passed at both levels on the rebuilt layouts | `make xcheck` |
-| scan shift through every chain | lengths as the chain maps | passed on both routed levels of the rebuild, slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim-slice` |
+| no control output unknown after reset | four-state simulation | passed on the rebuilt partition and on the current top | `make xcheck` |
+| scan shift through every chain | lengths as the chain maps | passed on the rebuilt partition (4 x 1,614 bits) and on the current top, slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim` |
 
-Figures through the SRAM macros rest on their typical-only timing views and are estimates. The top's current layout was built on views of the partition taken at its global route with placement parasitics (`make subbank-early-views`), so its own timing figures are estimates too; flat timing reads the partition's final netlist and SPEF in their place.
+Figures through the SRAM macros rest on their typical-only timing views and are estimates. The top's current layout was built on views of the first partition taken at its global route with placement parasitics, so its own timing figures are estimates too, and its flat timing and top figures are from the first partition.
 
 ## RTL freeze
 
@@ -57,13 +58,14 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | command | what it does |
 |---|---|
 | `make ci` | the CI set: lock, design, bench, mutants and coverage of the top; the partition through global placement with its early checks and floorplan targets; the top's early checks on its synthesized netlist |
-| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, and its threshold-voltage stage, `make subbank-vt`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`) |
+| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
 | `make scan-enable-proof` | the netlist proof behind the shift-mode false paths to the D pins of the top's scan flops |
 | `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF; static IR drop in shift per 2 ns window |
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, constraints by mode, pin order, chain and phase maps) in build/handoff |
+| `make cell-kinds` | cells and area of each level's final database by kind (logic, flops, clock tree, repeaters, setup, hold and port buffers) |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Each own check has a self-test target (`-selftest`) that passes only when the check fails on its bad inputs in tests/cases.
