@@ -256,3 +256,26 @@ Besides an unconditioned CLK to GCLK arc, the kit's ICG cells have one for the f
      - 8,623 / 3
 
 The three endpoints left in the top are the D pins of ``u_regs.clk_side_up_reg``, ``u_test.reset_stage_1_reg`` and ``u_test.u_scan_en_sync.stage_1_reg``, unconstrained before as well. The hand-off has not been gathered again, and flat timing's func and capture runs have not been repeated with the copies.
+
+Flat timing with the rebuilt partition
+--------------------------------------
+
+``make flat-timing FLAT_JOBS=2 FLAT_THREADS=3`` ran on the current top, built on early views of the first 150 x 130 um partition, with the final netlist and SPEF of the partition rebuilt at 150 x 144 um (``llc_subbank_route.rst``, Rebuild at 150 x 144 um) and the clock-gate Liberty copies, in 31 minutes. Every net was annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first partition
+     - rebuilt partition
+   * - func and capture setup at SS
+     - -46.1 ps, TNS -2.42 ns
+     - -52.5 ps, TNS -0.38 ns (into ``u_bank_0``; into ``u_bank_7`` -28.4, out of ``u_bank_4`` -27.5, into ``u_bank_3`` -14.9, into ``u_bank_2`` -7.0 ps)
+   * - func and capture hold at FF
+     - -16.4 ps (into ``u_bank_4``)
+     - -11.6 ps (out of ``u_bank_7``; out of ``u_bank_2`` -0.2 ps), TNS -26.8 ps
+   * - shift, setup and hold at SS, hold at FF
+     - +793.7, +36.2 and +8.8 ps
+     - +696.5, +31.0 and +6.8 ps, every phase crossing holding
+
+Every miss lies at the partition boundary, on a top whose tree was balanced to other views, and the rebuilt partition left only a sixth of the TNS. The top is to be built again on the new outline with its new clock stage and balanced to the rebuilt partition's views, whose insertion at SS is 262 to 429 ps.

@@ -429,6 +429,6 @@ The run took 31 minutes and gave ``SIGNOFF PASS llc_subbank: 28 passed; not appl
      - 19,500 um2
      - 21,600 um2, at the 21,600 um2 goal
 
-Own checks on the final database: ``scripts/check_floorplan.tcl`` passes every target (SLVT 6.4% of logic cells, utilization 56.8% of the 20,950 um2 core, 986 pins on M5 at the south edge, chains of 4 x 1,614 bits with no spread), ``make scan-sim-subbank`` gives ``SCAN SHIFT PASS llc_subbank: chains of 1614, 1614, 1614, 1614 bits, 3356 shifts, order as in the map`` and ``make xcheck-subbank`` gives ``X CHECK PASS llc_subbank: control outputs known for 160 cycles after reset``. ``make shift-ir SHIFT_IR_LEVELS=llc_subbank`` gave 0.612% against 0.8% on the final database before the clock pin ECO, which moved one clock pin. ``make cell-kinds`` counts 36,542 cells (21,963 logic cells, 6,456 flops, 32 clock gates, 1,000 clock buffers, 4,396 repeaters, 125 setup, 2,559 hold and 11 port buffers), against 2,009 clock buffers and 3,498 hold buffers in the first rebuild.
+Own checks on the final database: ``scripts/check_floorplan.tcl`` passes every target (SLVT 6.4% of logic cells, utilization 56.8% of the 20,950 um2 core, 986 pins on M5 at the south edge, chains of 4 x 1,614 bits with no spread), ``make scan-sim-subbank`` gives ``SCAN SHIFT PASS llc_subbank: chains of 1614, 1614, 1614, 1614 bits, 3356 shifts, order as in the map`` and ``make xcheck-subbank`` gives ``X CHECK PASS llc_subbank: control outputs known for 160 cycles after reset``. ``make shift-ir SHIFT_IR_LEVELS=llc_subbank`` gives 0.612% against 0.8% (the partition's own first window, at ``clkbuf_1_0__f_u_dpath.g_buffer[3].g_half[1].u_gate.gated_clk``, with the shift activity simulated in the current top around the rebuilt partition's netlist), the same before and after the clock pin ECO. ``make cell-kinds`` counts 36,542 cells (21,963 logic cells, 6,456 flops, 32 clock gates, 1,000 clock buffers, 4,396 repeaters, 125 setup, 2,559 hold and 11 port buffers), against 2,009 clock buffers and 3,498 hold buffers in the first rebuild.
 
 The partition's figures through its macros rest on the fakerams' typical-only views, and its IR and power figures on the specification's macro power, so they are estimates.

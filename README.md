@@ -14,7 +14,7 @@ The partition is rebuilt at the specification's outline of 150 x 144 um, with ca
 |---|---|---|---|
 | core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml` on the rebuild at 150 x 144 um, runs/llc_subbank_route.rst |
 | core clock at SS, top | as above | setup +3.4 ps at SS, hold +6.8 ps (worst at FF), every mode, on views of the first 150 x 130 um partition taken at its global route (estimate) | `signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views`, runs/llc_slice_signoff.rst (fourth run) |
-| flat timing across the hierarchy | as above, hold across every phase crossing | on the current top with the first partition: func setup -46.1 ps at SS at the partition boundary; hold +12.2 ps at SS and -16.4 ps at FF (into `u_bank_4`); shift passes (setup +743.9 ps, hold +26.7 ps at SS and +6.8 ps at FF, with the registers behind clock gates clocked) and every phase crossing holds; not yet run with the rebuilt partition | `make flat-timing`, runs/llc_slice_signoff.rst |
+| flat timing across the hierarchy | as above, hold across every phase crossing | on the current top (built on the first partition's early views) with the rebuilt partition: func setup -52.5 ps at SS (TNS -0.38 ns, into `u_bank_0`), hold -11.6 ps at FF (out of `u_bank_7`); shift passes (setup +696.5 ps, hold +31.0 ps at SS and +6.8 ps at FF, the registers behind clock gates clocked) and every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst |
 | routing | no marker | partition passes (0 markers, 0 opens); top routed clean (0 markers after its ECO) | `signoff run`, `make slice-eco` |
 | clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top slew passes (43.7 ps), port registers of `clk` up to 117.1 ps from the mean at SS (227 of 1,251) | `signoff run` on both levels |
 | partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` on the rebuild at 150 x 144 um |
@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
 | `make scan-enable-proof` | the netlist proof behind the shift-mode false paths to the D pins of the top's scan flops |
-| `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF; static IR drop in shift per 2 ns window |
+| `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF, on Liberty copies whose clock gates pass the rising edge with the test enable held (`make icg-liberty`); static IR drop in shift per 2 ns window |
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, constraints by mode, pin order, chain and phase maps) in build/handoff |
 | `make cell-kinds` | cells and area of each level's final database by kind (logic, flops, clock tree, repeaters, setup, hold and port buffers) |
 | `make model` | the Murphi protocol models (outside CI) |
