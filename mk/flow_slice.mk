@@ -46,10 +46,10 @@ $(SLICE_BUILD)/6_detail_place.stamp: $(SLICE_BUILD)/5_global_place.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/detail_place.tcl $(SLICE_STAGE_INPUTS)
 
 $(SLICE_BUILD)/7_clock_tree.stamp: $(SLICE_BUILD)/6_detail_place.odb FORCE
-	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/clock_tree.tcl $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
+	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/clock_tree.tcl $(SLICE_FLOW)/clock_trim.tcl $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
 
 $(SLICE_BUILD)/8_global_route.stamp: $(SLICE_BUILD)/7_clock_tree.odb FORCE
-	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/global_route.tcl $(SLICE_STAGE_INPUTS)
+	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/global_route.tcl $(SLICE_FLOW)/clock_trim.tcl $(SLICE_STAGE_INPUTS)
 
 $(SLICE_BUILD)/9_detail_route.stamp: $(SLICE_BUILD)/8_global_route.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/detail_route.tcl $(SLICE_STAGE_INPUTS)

@@ -175,3 +175,103 @@ All runs used 3 threads.
    * - development runs of the clock stage on copies of the placed trial
      - 105 to 753 s
      - 4.3 GB
+
+Global route
+------------
+
+The global route stage routed the top from scratch and balanced only the partition pins, so the group means that the clock stage had brought within 6 ps moved 23.3 ps apart on its route. The stage now trims the group means on its own route before it balances the pins, with the clock stage's trim. The trim and the extra delay for early pins moved out of ``clock_tree.tcl`` into procs of ``flow/slice/clock_trim.tcl`` (``trim_group_means``, ``delay_early_partitions``, with ``centre``, ``register_mean`` and ``tree_loads``), which both stages source. The clock stage calls them where the code stood. Only its log line changed, from ``clock_tree: group ...`` to ``trim_group_means: group ...``.
+
+The global route stage finds the gate-level cells again below each mux, as the first clock gates and stand-ins reached through buffers. It finds all 305. The register delay and gate-level steps that the clock stage measured are not kept in the database, so the trim counts both in ``CLOCK_STEP_PS`` (30 ps). The clock stage measured 31.6 ps a gate-level buffer. After the trim, ``rebalance_partitions`` runs as before, then the extra delay buffer for pins more than 15 ps early, as in the clock stage. Without it, a copy of the trial left three pins 19.7 to 22.9 ps early, since the balance's first pass counts 50 ps a buffer.
+
+Changing ``clock_tree.tcl`` made make run the clock stage again before global route. That run did not repeat the first one. The first difference in the two logs is the sink region of ``test_clk``, 1.5 um along, which is one place in the cluster's row. The cluster's cells are placed in the order of their database handles, and that order can change from one run to the next. The rerun ended with the group means 4.5 ps apart (6.0 before), spreads of 42 to 70 ps (44 to 61), pins from -11.5 to +20.3 ps, the port registers within 25.0 ps at SS and 2,789 hold buffers. So the before column below comes from the earlier clock stage run and the after column from the new one. For a check on one clock stage database, a copy of the earlier ``7_clock_tree.odb`` was run through the new stage as far as the balance, which took the means from 23.3 ps to 6.3 ps apart, with the pins at -12.4 to +15.1 ps.
+
+From the global route stage of the make run:
+
+::
+
+  8_global_route_before_repair: setup wns by corner (ps) ss -137.6, ff 164.6, tns -8603.9, hold wns ss -39.9, ff -32.8
+  global_route: 305 gate-level cells below the group muxes
+  trim_group_means: group 0 takes 0 register delay and 40 trim buffers on the route
+  trim_group_means: group 1 takes 0 register delay and 0 trim buffers on the route
+  trim_group_means: group 2 takes 0 register delay and 21 trim buffers on the route
+  trim_group_means: group 3 takes 0 register delay and 39 trim buffers on the route
+  [INFO RSZ-0032] Inserted 1202 hold buffers.
+  8_global_route_spef_repair: setup wns by corner (ps) ss -74.7, ff 173.2, tns -1769.1, hold wns ss 21.8, ff 17.3
+  8_global_route: setup wns by corner (ps) ss 20.1, ff 233.4, tns 0.0, hold wns ss 21.8, ff 17.3
+
+The route put the means at 801.8, 823.2, 805.6 and 805.0 ps, 21.4 ps apart. After the trim they were 819.2, 823.2, 817.5 and 820.1 ps. ``8_global_route.clock.txt`` at the end of the stage:
+
+::
+
+  group  sinks          mean    early     late  ff mean
+  0      2601          819.2    794.7    842.5    411.1
+         u_bank_0/clk     pin    501.8  with insertion    836.4  against mean   +17.1
+         u_bank_6/clk     pin    501.4  with insertion    836.0  against mean   +16.8
+  1      2717          823.2    807.0    844.7    414.2
+         u_bank_7/clk     pin    488.6  with insertion    823.1  against mean    -0.1
+         u_bank_1/clk     pin    485.6  with insertion    820.1  against mean    -3.1
+  2      2668          817.5    784.9    844.3    409.6
+         u_bank_4/clk     pin    470.0  with insertion    804.5  against mean   -13.0
+         u_bank_2/clk     pin    478.2  with insertion    812.8  against mean    -4.8
+  3      2612          820.1    798.8    847.6    410.5
+         u_bank_3/clk     pin    491.7  with insertion    826.2  against mean    +6.1
+         u_bank_5/clk     pin    492.0  with insertion    826.6  against mean    +6.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the end of global route
+     - target
+     - before
+     - after
+   * - group means
+     - 15 ps apart
+     - 806.9 to 830.2 ps, 23.3 ps apart
+     - 817.5 to 823.2 ps, 5.7 ps apart
+   * - registers of one group, earliest to latest
+     - 40 ps
+     - 64.0, 44.6, 62.8 and 104.6 ps
+     - 47.8, 37.7, 59.4 and 48.8 ps
+   * - partition pins against their group's mean less ``I``, at SS
+     - within 15 ps
+     - -7.5 to +9.1 ps
+     - -13.0 to +17.1 ps
+   * - worst setup at SS
+     - 0 ps
+     - -28.6 ps
+     - +20.1 ps
+   * - worst hold at FF
+     - 20 ps
+     - +10.8 ps
+     - +17.3 ps
+   * - hold buffers added by global route, counted by instance name
+     - at most 500 (estimate)
+     - 1,359 (4,170 in all)
+     - 1,202 (3,991 in all)
+
+The trim brought the means within target and cut group 3's spread from 105 to 49 ps. The largest spread is now 59.4 ps, in group 2, against the 40 ps target. Setup at SS now closes, with the route's 20 ps margin. Hold at FF rose to 17.3 ps but stays below its 20 ps margin, now from ``u_bank_1`` into ``u_xbar.g_buffer[1].flit_1_here[75]_reg``. Global route still adds 1,202 hold buffers, more than twice the budget. The earlier run's log reported 757 hold buffers for that stage, against the 1,359 that the name count gives, and the cause of that gap was not looked into. ``u_bank_0`` and ``u_bank_6`` took the early pins' extra buffer at -17.2 and -17.1 ps and came out at +17.1 and +16.8 ps, 2 ps past the tolerance. That buffer adds about 34 ps in front of those pins, so the rule helps only a pin more than 17 ps early. In the copy of the trial, the same rule took pins from -19.7 to -22.9 ps up to +10.9 to +14.7 ps.
+
+Not checked:
+
+- The trial rests on the partition's early views (insertion 334.6 ps at SS), so the pin offsets and every boundary figure are estimates.
+- Port registers and the register clock pin slew were not measured at global route.
+- The global route stage counts in ``CLOCK_STEP_PS`` and does not measure its steps. Groups 0, 2 and 3 stopped 4.0, 5.7 and 3.1 ps short of the latest mean, where the trim aims to leave at most 5 ps.
+- ``mk/flow_slice.mk`` does not list ``clock_trim.tcl`` among the inputs of either stage, so a change to that file alone does not run the clock or global route stage again.
+- That the rerun clock stage differs only through the cluster's order rests on the first difference in the logs. The moved procs were not run twice on one database.
+- Detailed route, the ECO and sign-off were not run on the new database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - peak memory
+   * - clock stage, after the procs moved
+     - 837 s
+     - 4.3 GB
+   * - global route with the trim
+     - 918 s
+     - 6.3 GB
+   * - copies of the earlier clock stage database, up to the balance
+     - 314 and 329 s
+     - 4.5 GB

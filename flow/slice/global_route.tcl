@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_trim.tcl
 
 open_stage $build/7_clock_tree.odb 1
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
@@ -110,10 +111,38 @@ check_partition_layers
 estimate_parasitics -global_routing
 report_stage 8_global_route_before_repair
 
+# GROUP MEANS
+# This route moved the group means 23 ps apart again on the first trial, against 6 ps on the clock stage's
+# trial route. They are trimmed as there, before the pins are balanced to them. The steps that the clock stage
+# measured are not kept, so the trim counts in CLOCK_STEP_PS a buffer. The gate-level cells are the first clock
+# gates and stand-ins below each group's mux.
+set muxes {}
+set gate_level {}
+for {set k 0} {$k < 4} {incr k} {
+  lappend muxes [group_mux $k]
+  set pending [list [group_mux $k]]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]] || [string match clock_stand_in_* [$inst getName]]} {
+        lappend gate_level [list $k $inst]
+      } elseif {[is_clock_buffer $inst] && ![string match clock_partition_* [$inst getName]]} {
+        lappend pending $inst
+      }
+    }
+  }
+}
+puts "global_route: [llength $gate_level] gate-level cells below the group muxes"
+trim_group_means $build/8_global_route.clock.txt $muxes $gate_level \
+  [dict create 0 $CLOCK_STEP_PS 1 $CLOCK_STEP_PS 2 $CLOCK_STEP_PS 3 $CLOCK_STEP_PS] $CLOCK_STEP_PS
+
 # PARTITION CLOCKS
 # The tree stage balanced the partition pins on a trial route. This route differs a little, and the pins are
 # balanced again on it.
 rebalance_partitions $build/8_global_route.clock.txt
+delay_early_partitions $build/8_global_route.clock.txt
 
 # REPAIR
 # The bulk of repair runs on the route's parasitics read as SPEF. The changed nets are then routed
