@@ -21,7 +21,7 @@ SLICE_ENV := env TMPDIR=/tmp THREADS=$(SLICE_THREADS) LEVEL=llc_slice BUILD_DIR=
 SLICE_TIME := /usr/bin/time -f 'stage time %e s, peak memory %M KB'
 
 .PHONY: slice-route-picture slice-stub slice-synth slice-floorplan slice-pins slice-pdn slice-global-place slice-place slice-congestion \
-        slice-picture slice-early slice-clock-tree slice-global-route slice-route slice-eco slice-final slice-gds FORCE
+        slice-picture slice-early slice-clock-tree slice-global-route slice-route slice-eco slice-eco-slew slice-final slice-gds FORCE
 
 # STAMPS
 # Each stamp holds the checksums of a stage's inputs and settings and changes only with them.
@@ -57,7 +57,10 @@ $(SLICE_BUILD)/9_detail_route.stamp: $(SLICE_BUILD)/8_global_route.odb FORCE
 $(SLICE_BUILD)/9b_eco.stamp: $(SLICE_BUILD)/9_detail_route.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/eco.tcl $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
 
-$(SLICE_BUILD)/10_final.stamp: $(SLICE_BUILD)/9b_eco.odb FORCE
+$(SLICE_BUILD)/9c_eco_slew.stamp: $(SLICE_BUILD)/9b_eco.odb FORCE
+	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/eco_slew.tcl $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
+
+$(SLICE_BUILD)/10_final.stamp: $(SLICE_BUILD)/9c_eco_slew.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/final.tcl $(SLICE_STAGE_INPUTS)
 
 $(SLICE_BUILD)/11_gds.stamp: $(SLICE_BUILD)/final.odb FORCE
@@ -119,6 +122,7 @@ slice-global-route: $(SLICE_BUILD)/8_global_route.odb
 	@head -1 $(SLICE_BUILD)/8_global_route.timing.txt
 slice-route: $(SLICE_BUILD)/9_detail_route.odb
 slice-eco: $(SLICE_BUILD)/9b_eco.odb
+slice-eco-slew: $(SLICE_BUILD)/9c_eco_slew.odb
 # The final stage ends with the GDS, so that it leaves every file that sign-off reads.
 slice-final: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
 	@head -1 $(SLICE_BUILD)/final.timing.txt

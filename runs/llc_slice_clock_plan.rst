@@ -275,3 +275,56 @@ Not checked:
    * - copies of the earlier clock stage database, up to the balance
      - 314 and 329 s
      - 4.5 GB
+
+The build on the partition's final views
+----------------------------------------
+
+The top was built from synthesis at 650 x 408 um on the signed-off partition's final views (insertion 262 to 429 ps at SS), with the committed clock and global route stages:
+
+::
+
+  make slice-final SLICE_THREADS=12
+
+The figures are those of the stages' own reports (``7_clock_tree.clock.txt``, ``8_global_route.clock.txt``) and logs. Hold buffers are the counts that repair prints (``RSZ-0032``), not counted by instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - clock stage
+     - global route
+   * - common register arrival at SS
+     - ``292 + I``
+     - 774.3 ps at placement, insertion 331.3 ps
+     - 
+   * - group means
+     - 15 ps apart
+     - 802.4 to 809.2 ps, 6.8 ps apart
+     - 812.1 to 818.6 ps, 6.5 ps apart
+   * - registers of one group, earliest to latest
+     - 40 ps
+     - 55.9, 41.0, 61.9 and 69.7 ps
+     - 55.9, 47.8, 69.1 and 59.8 ps
+   * - partition pins against their group's mean less ``I``, at SS
+     - within 15 ps
+     - -8.2 to +6.0 ps (FF -13.2 to +10.3 ps)
+     - -14.7 to +21.3 ps
+   * - port registers from the mean, midway
+     - 35 ps at each corner
+     - 36.9 ps at SS, 42.1 ps at FF, 7 of 1,251 over 35 ps, none over 62.5 ps
+     - not measured
+   * - register clock pin slew
+     - 45 ps at SS
+     - 66.2 ps at SS (``u_xbar.out_data[39]_reg``), 36 pins over 45 ps
+     - not measured
+   * - hold buffers
+     - 3,000 in all, at most 500 added at global route
+     - 1,629
+     - 674 added (2,303 in all)
+   * - worst setup at SS / hold at FF
+     - 0 / 20 ps
+     - +0.2 / +20.0 ps
+     - +19.8 / +18.3 ps
+
+On the final views the hold buffers fell within the whole budget, and global route added 674 against the 500 allowed (1,202 on the trial). The group means held within target at both stages. The spread within a group (up to 69.7 ps) and the port registers (36.9 ps at SS, 42.1 ps at FF midway, against the plan's 35 ps and sign-off's 62.5 ps) miss the plan's targets but not sign-off's. After global route ``u_bank_4`` came 21.3 ps late and ``u_bank_1`` 14.7 ps early against their group's mean, outside the 15 ps tolerance for ``u_bank_4``. The global route stage trimmed groups 2 and 3 with 16 and 60 trim buffers. The route had no overflow. The cuts beside the keep-out used 43.1% (south) and 43.6% (north) of the M4 and M6 tracks, column 0 27.7% and the west edge 9.4% (``8_global_route.cuts.txt``).

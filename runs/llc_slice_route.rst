@@ -373,3 +373,95 @@ Against the run above, the top has the gated D of each top link's lockup latch (
 Global route had no overflow; the cuts beside the keep-out used 42.8% (south) and 43.5% (north) of the M4 and M6 tracks, column 0 26.5% and the west edge 9.6% (``8_global_route.cuts.txt``). The top holds 66,060 cells after global route, 32,590 of them buffers, and 10,645 flops; 10,629 flops stand in the chain map.
 
 The ECO buffered 7 register clock pins (the worst ``u_memif.g_queue[6].u_queue.write_ptr_reg`` and ``u_snoop.pick_bank`` registers, up to 149 ps at SS), repaired 51 slew violations (64 buffers), resized 5 cells for setup and added 313 hold buffers. Its detailed route of the whole top ended clean after 36 passes (``16828 2062 1073 20 4 4 1 ... 1 0``), with the partition's ECO beside it on 8 threads (peak 21.7 GB). Two pins stay over the 320 ps slew limit in the stage's report: ``scan_out_port_0/A`` (371 ps) and ``_52956_/Y`` (341 ps).
+
+Rebuild at 650 x 408 um on the partition's final views
+------------------------------------------------------
+
+The top was built again from synthesis at the outline of 650 x 408 um (slice floorplan, Outline) on the views of the signed-off partition (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um), with the clock distribution of ``runs/llc_slice_clock_plan.rst``:
+
+::
+
+  make slice-final SLICE_THREADS=12
+
+Every figure through the fakerams rests on their typical-only views and is an estimate. Figures are the stages' own reports, at SS with the flow's corners (SS, FF); the routed rows are on the stage's own extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold at SS / FF (ps)
+     - run time (min)
+   * - global placement
+     - +0.1
+     - 0
+     - +28.5 / -25.0
+     - 7.2 (synthesis to the grid 7.9 before it)
+   * - detailed placement
+     - +3.1
+     - 0
+     - +29.0 / -24.7
+     - 0.5
+   * - clock tree
+     - +0.2
+     - 0
+     - +20.1 / +20.0
+     - 15.7
+   * - global route
+     - +19.8
+     - 0
+     - +27.5 / +18.3
+     - 10.6
+   * - detailed route, two passes
+     - 
+     - 
+     - 
+     - 61.7
+   * - ECO, before (extracted)
+     - -55.1
+     - -877.1
+     - -16.6 / -15.2
+     - 
+   * - ECO, after (extracted)
+     - -26.4
+     - -160.9
+     - +8.1 / +6.8
+     - 95.5
+
+Global route had no overflow (22.8% of the tracks used, 1,625 mm of wire). The top holds 52,592 cells after global route, 19,015 of them buffers, and 10,645 flops; the SLVT share is 2.0%.
+
+The ECO buffered 16 register clock pins over 50 ps at SS (the ``u_intake`` channel 0 ``push_data`` and ``u_xbar.out_hdr`` registers, up to 54.6 ps), repaired 77 slew violations (93 buffers, 4 resized), swapped 55 cells' threshold voltage for setup and added 11 hold buffers, to +11.0 ps of setup on its estimates. Its detailed route of the whole top on the guides ended with no marker (``18681 2226 1312 ... 0``). Two misses remained on its extracted SPEF:
+
+- Setup -26.4 ps at SS (TNS -160.9 ps, 34 endpoints), worst into ``mem_wb_data[228]_reg``: the new route lost up to 37 ps on paths that repair had closed on the first route's wires.
+- 286 pins over the 320 ps slew limit at SS, nearly all of them SE pins of clock gates, gate clones and scan flops (464.7 ps at worst, ``u_xbar.g_buffer[4].u_gate_0.u_icg/SE``). The flow SDC holds ``scan_en`` and ``test_mode`` at 0, and repair does not touch a net held constant, so neither global route nor the ECO repaired the scan enable nets. The clock stage's 104 gate clones and 125 stand-ins hang their SE pins on the nets of the gates that they copy, which now cross up to 120 um. The 287 pins were there before the ECO as well.
+
+Second ECO: scan enable slew and setup by threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scripted stage on the routed database, ``flow/slice/eco_slew.tcl`` (``make slice-eco-slew``, ``9c_eco_slew.odb``), between the ECO and the final stage:
+
+- slew repair with ``scan_en`` and ``test_mode`` free, so that their nets are seen;
+- setup repair by threshold voltage alone, which changes no cell's outline or pins;
+- hold repair with ``scan_en`` held and free, as in the ECO;
+- only the nets whose pins, cells' footprints or locations changed lose their wires, and they are routed again on new guides from an incremental global route, while every other net keeps its route.
+
+From its log:
+
+::
+
+  9c_eco_slew_before: setup wns by corner (ps) ss -26.4, ff 243.0, tns -160.9, hold wns ss 8.1, ff 6.8
+  [INFO RSZ-0034] Found 52 slew violations.
+  [INFO RSZ-0038] Inserted 53 buffers in 52 nets.
+  [INFO RSZ-0051] Resized 21 instances: 0 up, 0 up match, 0 down, 21 VT
+  [INFO RSZ-0032] Inserted 7 hold buffers.
+  eco_slew: 60 cells added, 21 cells changed master, 117 nets changed
+  eco_slew: 194 nets without wires go to the detailed router
+
+The 194 nets without wires are the 117 changed nets and the nets around the 21 swapped cells, whose wires repair took out while the incremental global route was open (as in the partition's threshold-voltage stage). The detailed router's first pass left 3,751 markers against the wires kept, and its second 1,568. At the start of the third pass, 67 minutes into the stage, it stopped:
+
+::
+
+  [ERROR DRT-1231] Pin u_xbar.g_buffer\[5\].flit_0_here\[219\]_reg/SI does not have access point
+
+That flop and its net were not changed by the stage. The stage now also takes out the wires of every net of each cell within 2 um of a new or moved cell, in its row and the rows above and below. Should the router still stop on a pin without an access point, the stage reads the pin from its log, takes out the wires around that cell and routes again; should it stop a second time, every net loses its wires and the top is routed again on its guides. A test of the neighbour search on the routed database found 10 cells around the flop above. The stage was started again with these changes; its result is not part of this record.

@@ -241,6 +241,22 @@ if [[ " $levels " == *" llc_slice "* ]]; then
   timed "top drop"
 fi
 
+# SUM OF BOTH LEVELS
+# The slice's limit is 3% of the supply per rail at 1.25 times the mode's peak (doc/plan.rst, Power), shared out as
+# 0.8% to the partition and 1.6% to the top, and a cell of a partition sees both levels' drops. Each level's
+# worst window is added, which bounds the sum of any one window from above.
+TOTAL_LIMIT=${TOTAL_LIMIT:-3.0}
+if [[ " $levels " == *" llc_subbank "* && " $levels " == *" llc_slice "* ]]; then
+  python3 "$scripts/shift_ir.py" total --limit "$TOTAL_LIMIT" --summary "$summary" > "$work/total.log" 2>&1
+  status=$?
+  tee -a "$summary" < "$work/total.log"
+  if grep -q "SHIFT IR FAIL" "$work/total.log"; then
+    failed+=" sum"
+  elif [ $status -ne 0 ]; then
+    fail "the sum of both levels did not run, see $work/total.log"
+  fi
+fi
+
 # VERDICT
 if [ -n "$failed" ]; then
   echo "SHIFT IR FAIL:$failed over the limit, see $summary" | tee -a "$summary"

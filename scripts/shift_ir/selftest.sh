@@ -29,6 +29,16 @@ SUBBANK_LIMITS=$cases/tight.limits.toml SLICE_LIMITS=$cases/tight.limits.toml WO
 expect_failure tight_limit $? "llc_subbank window 0 VDD .* over its limit of 0.01%" \
   "llc_slice window 0 VDD .* over its limit of 0.01%" "llc_subbank llc_slice over the limit"
 
+# SUM OF BOTH LEVELS OVER ITS LIMIT
+# Verdict rows in which each level passes its own limit and the sum of the two fails a limit of 2%.
+cp $cases/over_total.txt "$out/over_total.txt"
+python3 "$scripts/shift_ir.py" total --limit 2.0 --summary "$out/over_total.txt" >> "$out/over_total.txt"
+expect_failure over_total $? "the sum of both levels' drops on VDD, 2.350%, is over the limit of 2%" \
+  "the sum of both levels' drops on VSS, 2.200%, is over the limit of 2%"
+# The same check on the full run, with the limit below the sum that the run gives.
+TOTAL_LIMIT=0.5 WORK_DIR=$work SUMMARY=$out/tight_total.txt "$scripts/run.sh" > /dev/null
+expect_failure tight_total $? "the sum of both levels' drops on VDD, .* over the limit of 0.5%" "sum over the limit"
+
 # BLANK WINDOW
 # The dump of that run loses every change in window 2 of each period.
 python3 $cases/blank_window.py --vcd "$work/sim/shift.vcd" --window 2 --output "$out/blank_window.vcd" \

@@ -505,6 +505,43 @@ def verdict(args):
     print("shift_ir: %s passes, worst %.3f%% of %g V against %g%%" % (args.level, max(row[5] for row in rows), args.volts, args.limit))
 
 
+def total(args):
+    """The sum of both levels' worst drops of each rail against the slice's limit, from the verdict rows."""
+    worst = {}
+    with open(args.summary) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) < 8 or fields[0] not in ("llc_subbank", "llc_slice") or not fields[1].isdigit():
+                continue
+            try:
+                share = float(fields[5])
+            except ValueError:
+                fail("unreadable verdict row: %s" % line.strip())
+            key = (fields[0], fields[2])
+            worst[key] = max(worst.get(key, 0.0), share)
+    rows = []
+    problems = []
+    for net in ("VDD", "VSS"):
+        for level in ("llc_subbank", "llc_slice"):
+            if (level, net) not in worst:
+                fail("no %s row for %s in %s" % (net, level, args.summary))
+        share = worst["llc_subbank", net] + worst["llc_slice", net]
+        state = "pass" if share <= args.limit else "FAIL"
+        if state == "FAIL":
+            problems.append("the sum of both levels' drops on %s, %.3f%%, is over the limit of %g%%" % (net, share, args.limit))
+        rows.append("%-4s %9.3f %9.3f %9.3f %9.2f  %s" % (net, worst["llc_subbank", net], worst["llc_slice", net], share,
+                                                       args.limit, state))
+    with open(args.summary, "a") as out:
+        out.write("Sum of both levels, each level's worst window (an upper bound on any one window's sum):\n")
+        out.write("%-4s %9s %9s %9s %9s  %s\n" % ("rail", "partition", "top", "sum_pct", "limit_pct", "verdict"))
+        for row in rows:
+            out.write(row + "\n")
+    if problems:
+        fail("; ".join(problems))
+    print("shift_ir: the sum of both levels passes on each rail against %g%%" % args.limit)
+
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -551,6 +588,11 @@ def main():
     command.add_argument("--limit", type=float, required=True)
     command.add_argument("--summary", required=True)
     command.set_defaults(run=verdict)
+
+    command = commands.add_parser("total")
+    command.add_argument("--limit", type=float, required=True)
+    command.add_argument("--summary", required=True)
+    command.set_defaults(run=total)
 
     args = parser.parse_args()
     args.run(args)

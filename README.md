@@ -8,7 +8,7 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The partition is rebuilt at the specification's outline of 150 x 144 um, with calibrated wire estimates, repair margins for routing, 0.6 um supply straps over its macros and bounded clock leaves. Its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2, so the partition is signed off (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um). The top is not signed off. Its layout was built on views of the first 150 x 130 um partition, and its whole run gives `SIGNOFF OPEN` with the port registers' clock arrivals (117.1 ps from their mean against 62.5 ps), one pin over the slew limit and `levels` open (runs/llc_slice_signoff.rst). It is to be built again on the new partition's final views, at 650 x 408 um, with the clock distribution planned in `doc/floorplan.rst` and worked through in `doc/design_review.rst` (C1 to C10). Every open item stands in `signoff/pending` with its figure.
+The partition is rebuilt at the specification's outline of 150 x 144 um, with calibrated wire estimates, repair margins for routing, 0.6 um supply straps over its macros and bounded clock leaves. Its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2, so the partition is signed off (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um). The top is not signed off. It is built again at 650 x 408 um on the signed-off partition's final views, with the clock distribution planned in `doc/floorplan.rst` and worked through in `doc/design_review.rst` (C1 to C10), and routed with no marker (runs/llc_slice_route.rst, Rebuild at 650 x 408 um on the partition's final views). Its ECO left setup -26.4 ps at SS and 286 scan enable pins over the slew limit on its extracted parasitics, and a second scripted ECO (`make slice-eco-slew`) repairs both; its route had not finished when this status was written, and no sign-off run has read the rebuilt top. The table's top figures are still those of the earlier top, built on views of the first 150 x 130 um partition, whose whole run gave `SIGNOFF OPEN` (runs/llc_slice_signoff.rst). Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The partition is rebuilt at the specification's outline of 150 x 144 um, with ca
 | slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 1 (`scan_out_port_0/A`, 0.371 ns) | `signoff run` on both levels |
 | shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top | 0.612% partition (rebuild at 150 x 144 um), 0.879% top (estimates, the SRAMs at the specification's power) | `make shift-ir` |
 | top static IR drop | 1.6% of the supply, the top's share | 1.43% VDD, 1.48% VSS from the bumps of `[power]` (estimate, the partitions at their own run's power) | `signoff run signoff/llc_slice.toml` on the rebuilt top, runs/llc_slice_signoff.rst |
-| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); the current top 650 x 380 um, to be built at 650 x 408 um (265,200 um2) | `signoff run` goals |
+| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); the top rebuilt and routed at 650 x 408 um (265,200 um2), not yet read by sign-off | `signoff run` goals |
 | hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` |
 | return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` |
 | request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` |
@@ -58,12 +58,12 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | command | what it does |
 |---|---|
 | `make ci` | the CI set: lock, design, bench, mutants and coverage of the top; the partition through global placement with its early checks and floorplan targets; the top's early checks on its synthesized netlist |
-| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases |
+| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`, and its second ECO for the scan enable's slew and setup by threshold voltage, `make slice-eco-slew`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases; the partition's run goes on beside the top's build and the top's beside the own checks, with their output in `build/logs`, and `SIGNOFF_ARGS=--release` applies the release bars |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
 | `make scan-enable-proof` | the netlist proof behind the shift-mode false paths to the D pins of the top's scan flops |
-| `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF, on Liberty copies whose clock gates pass the rising edge with the test enable held (`make icg-liberty`); static IR drop in shift per 2 ns window |
+| `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF, on Liberty copies whose clock gates pass the rising edge with the test enable held (`make icg-liberty`); static IR drop in shift per 2 ns window at each level, and the sum of both levels' worst drops against the slice's 3% |
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, constraints by mode, pin order, chain and phase maps) in build/handoff |
 | `make cell-kinds` | cells and area of each level's final database by kind (logic, flops, clock tree, repeaters, setup, hold and port buffers) |
 | `make model` | the Murphi protocol models (outside CI) |
