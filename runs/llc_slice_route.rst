@@ -464,4 +464,16 @@ The 194 nets without wires are the 117 changed nets and the nets around the 21 s
 
   [ERROR DRT-1231] Pin u_xbar.g_buffer\[5\].flit_0_here\[219\]_reg/SI does not have access point
 
-That flop and its net were not changed by the stage. The stage now also takes out the wires of every net of each cell within 2 um of a new or moved cell, in its row and the rows above and below. Should the router still stop on a pin without an access point, the stage reads the pin from its log, takes out the wires around that cell and routes again; should it stop a second time, every net loses its wires and the top is routed again on its guides. A test of the neighbour search on the routed database found 10 cells around the flop above. The stage was started again with these changes; its result is not part of this record.
+That flop and its net were not changed by the stage. The stage now also takes out the wires of every net of each cell within 2 um of a new or moved cell, in its row and the rows above and below. Should the router still stop on a pin without an access point, the stage reads the pin from its log, takes out the wires around that cell and routes again; should it stop a second time, every net loses its wires and the top is routed again on its guides. A test of the neighbour search on the routed database found 10 cells around the flop above.
+
+The stage's second run took 60 cells added or moved, 21 swapped and 57 changed nets, and took out the wires of 1,394 more nets around the new or moved cells, so that 1,585 nets went to the detailed router. Its first pass left 7,294 markers and its second 1,702, and at the start of the third pass, 65 minutes in, the router stopped again on the same pin:
+
+::
+
+  eco_slew: 60 cells added or moved, 21 cells changed flavour, 57 nets changed
+  eco_slew: wires of 1394 more nets taken out around the new or moved cells
+  eco_slew: 1585 nets without wires go to the detailed router
+  [ERROR DRT-1231] Pin u_xbar.g_buffer\[5\].flit_0_here\[219\]_reg/SI does not have access point
+  eco_slew: u_xbar.g_buffer\[5\].flit_0_here\[219\]_reg/SI had no access point; wires of 32 nets around it taken out, routing again
+
+A copy of the stage run up to its legalisation, with the same repair, showed no new, moved or swapped cell within 3 um of that flop in its row or the rows beside it, and the flop's scan input net (``_02203_``, from ``u_xbar.g_buffer[5].flit_0_here[227]_reg`` through ``hold40497``) unchanged. So neither the stage's edits nor the neighbours' wires explain the miss, which matches what the sign-off tool's notes on closing (``signoff help closing``) report for an ECO's detailed route on a routed block: DRT-1231 on nets that were not touched; its cause in the router was not found. The stage's retry was still routing when this record was written. The first ECO's route of the whole top on its guides reached that pin, so the stage's last fallback, every net routed again, should pass as that route did, in about its time (95 minutes). Each incremental run took as long as that full route: every pass of the detailed router covers the whole die, whatever the number of nets without wires.

@@ -8,7 +8,7 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The partition is rebuilt at the specification's outline of 150 x 144 um, with calibrated wire estimates, repair margins for routing, 0.6 um supply straps over its macros and bounded clock leaves. Its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2, so the partition is signed off (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um). The top is not signed off. It is built again at 650 x 408 um on the signed-off partition's final views, with the clock distribution planned in `doc/floorplan.rst` and worked through in `doc/design_review.rst` (C1 to C10), and routed with no marker (runs/llc_slice_route.rst, Rebuild at 650 x 408 um on the partition's final views). Its ECO left setup -26.4 ps at SS and 286 scan enable pins over the slew limit on its extracted parasitics, and a second scripted ECO (`make slice-eco-slew`) repairs both; its route had not finished when this status was written, and no sign-off run has read the rebuilt top. The table's top figures are still those of the earlier top, built on views of the first 150 x 130 um partition, whose whole run gave `SIGNOFF OPEN` (runs/llc_slice_signoff.rst). Every open item stands in `signoff/pending` with its figure.
+The partition is rebuilt at the specification's outline of 150 x 144 um, with calibrated wire estimates, repair margins for routing, 0.6 um supply straps over its macros and bounded clock leaves. Its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2, so the partition is signed off (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um). The top is not signed off. It is built again at 650 x 408 um on the signed-off partition's final views, with the clock distribution planned in `doc/floorplan.rst` and worked through in `doc/design_review.rst` (C1 to C10), and routed with no marker (runs/llc_slice_route.rst, Rebuild at 650 x 408 um on the partition's final views). Its ECO left setup -26.4 ps at SS and 286 scan enable pins over the slew limit on its extracted parasitics, and a second scripted ECO (`make slice-eco-slew`) repairs both. Its incremental route stopped twice on one scan input without an access point (DRT-1231) and was still routing when this status was written, so no final database exists and no sign-off run has read the rebuilt top. The table's top figures are still those of the earlier top, built on views of the first 150 x 130 um partition, whose whole run gave `SIGNOFF OPEN` (runs/llc_slice_signoff.rst). No release has been made: a clean `make signoff` needs both levels built in turn (the partition took 3 h 41 min and the top so far 5 h 30 min on this machine) and the top's whole sign-off run (about 2 h) after them. Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
