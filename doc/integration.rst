@@ -275,16 +275,19 @@ The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.
      - figure
      - run
    * - ``llc_slice:levels``
-     - the current top stands on early views of the first 150 x 130 um partition and is to be built again on the new partition
-     - ``runs/llc_slice_signoff.rst``
+     - the top is built again at 650 x 408 um on the partition's final views; its second ECO has not finished, and no sign-off run has read it
+     - ``runs/llc_slice_route.rst``, Rebuild at 650 x 408 um on the partition's final views
    * - ``llc_slice:electrical``
-     - ``scan_out_port_0/A`` over the slew limit
-     - ``runs/llc_slice_signoff.rst``
+     - 286 scan enable pins over the slew limit after the rebuilt top's first ECO, which the second ECO repairs
+     - ``runs/llc_slice_route.rst``
+   * - ``llc_slice:slack``
+     - setup -26.4 ps at SS after the rebuilt top's first ECO, which the second ECO repairs by threshold voltage
+     - ``runs/llc_slice_route.rst``
    * - ``llc_slice:clocks``
-     - port registers 117.1 ps from their mean arrival at SS against 62.5 ps
-     - ``runs/llc_slice_signoff.rst``
+     - port registers within 36.9 ps of their mean arrival at SS in the rebuilt top's clock stage, against 62.5 ps; not yet measured by sign-off (117.1 ps on the earlier top)
+     - ``runs/llc_slice_clock_plan.rst``
    * - ``flat_timing``
-     - setup -46.1 ps at SS at the partition boundary, hold -16.4 ps at FF, with the first partition
+     - setup -52.5 ps at SS at the partition boundary and hold -11.6 ps at FF, on the earlier top with the rebuilt partition; not yet run on the rebuilt top
      - ``runs/llc_slice_signoff.rst``
 
 The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs. Note that in shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has its rising ``CLK`` to ``GCLK`` arc conditioned on its enables, and OpenSTA drops it once the test enable is held high, so that the registers behind a clock gate get no rising clock. Our flat timing and the partition's shift views read copies of the kit's SEQ Liberty without that condition (``make icg-liberty``), and a chip team that times shift with OpenSTA needs the same.
