@@ -1,7 +1,7 @@
 SLICE_SDC := constraints/llc_slice.sdc
 SLICE_FLOW := flow/slice
 SLICE_COMMON := flow/common/platform.tcl flow/common/report.tcl flow/common/open.tcl
-SLICE_THREADS ?= 8
+SLICE_THREADS ?= 12
 
 SLICE_BUILD ?= build/llc_slice
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/llc_slice.json"))["files"] if f.startswith("rtl/") and not f.startswith("rtl/subbank/")))')
@@ -21,7 +21,7 @@ SLICE_ENV := env TMPDIR=/tmp THREADS=$(SLICE_THREADS) LEVEL=llc_slice BUILD_DIR=
 SLICE_TIME := /usr/bin/time -f 'stage time %e s, peak memory %M KB'
 
 .PHONY: slice-route-picture slice-stub slice-synth slice-floorplan slice-pins slice-pdn slice-global-place slice-place slice-congestion \
-        slice-picture slice-early slice-clock-tree slice-global-route slice-route slice-eco slice-eco-slew slice-final slice-gds FORCE
+        slice-picture slice-early slice-clock-tree slice-global-route slice-route slice-eco slice-vt slice-final slice-gds FORCE
 
 # STAMPS
 # Each stamp holds the checksums of a stage's inputs and settings and changes only with them.
@@ -57,10 +57,11 @@ $(SLICE_BUILD)/9_detail_route.stamp: $(SLICE_BUILD)/8_global_route.odb FORCE
 $(SLICE_BUILD)/9b_eco.stamp: $(SLICE_BUILD)/9_detail_route.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/eco.tcl $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
 
-$(SLICE_BUILD)/9c_eco_slew.stamp: $(SLICE_BUILD)/9b_eco.odb FORCE
-	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/eco_slew.tcl $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
+$(SLICE_BUILD)/9c_vt.stamp: $(SLICE_BUILD)/9b_eco.odb FORCE
+	@flow/common/stamp.sh $@ $< $(SLICE_BUILD)/9b_eco.spef $(SLICE_FLOW)/vt.tcl $(SLICE_FLOW)/vt_apply.tcl \
+	  $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
 
-$(SLICE_BUILD)/10_final.stamp: $(SLICE_BUILD)/9c_eco_slew.odb FORCE
+$(SLICE_BUILD)/10_final.stamp: $(SLICE_BUILD)/9c_vt.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/final.tcl $(SLICE_STAGE_INPUTS)
 
 $(SLICE_BUILD)/11_gds.stamp: $(SLICE_BUILD)/final.odb FORCE
@@ -82,6 +83,15 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.stamp
 $(SLICE_BUILD)/%.odb: $(SLICE_BUILD)/%.stamp
 	$(SLICE_ENV) $(SLICE_TIME) openroad -no_init -no_splash -exit $(SLICE_FLOW)/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl \
 	  > $(SLICE_LOGS)/$*.log 2>&1 || { rm -f $@; tail -20 $(SLICE_LOGS)/$*.log; exit 1; }
+
+# Setup repair by threshold voltage alone, which needs no route: vt.tcl chooses the swaps, vt_apply.tcl makes them.
+$(SLICE_BUILD)/9c_vt.odb: $(SLICE_BUILD)/9c_vt.stamp
+	rm -f $@ $(SLICE_BUILD)/9c_vt.swaps.tsv
+	$(SLICE_ENV) $(SLICE_TIME) openroad -no_init -no_splash -exit $(SLICE_FLOW)/vt.tcl > $(SLICE_LOGS)/9c_vt.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SLICE_LOGS)/9c_vt.log; exit 1; }
+	$(SLICE_ENV) $(SLICE_TIME) openroad -no_init -no_splash -exit $(SLICE_FLOW)/vt_apply.tcl > $(SLICE_LOGS)/9c_vt_apply.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SLICE_LOGS)/9c_vt_apply.log; exit 1; }
+	@head -1 $(SLICE_BUILD)/9c_vt.timing.txt
 
 # The final stage writes final.odb, final.def and final.v in place of a numbered database.
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_final.stamp
@@ -122,7 +132,7 @@ slice-global-route: $(SLICE_BUILD)/8_global_route.odb
 	@head -1 $(SLICE_BUILD)/8_global_route.timing.txt
 slice-route: $(SLICE_BUILD)/9_detail_route.odb
 slice-eco: $(SLICE_BUILD)/9b_eco.odb
-slice-eco-slew: $(SLICE_BUILD)/9c_eco_slew.odb
+slice-vt: $(SLICE_BUILD)/9c_vt.odb
 # The final stage ends with the GDS, so that it leaves every file that sign-off reads.
 slice-final: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
 	@head -1 $(SLICE_BUILD)/final.timing.txt

@@ -58,8 +58,17 @@ puts "eco: $index clock pins buffered"
 # REPAIR
 # The kit's 320 ps limit stands on output pins alone, so the slew that a long wire degrades at its far end goes
 # unseen by repair: 199 load pins were over it at sign-off. The limit is set on every pin, with margin.
+# The flow SDC holds scan_en and test_mode at 0, and repair leaves a net under a constant alone. The clock
+# stage's gate clones and stand-ins hang their SE pins on the scan enable nets of the gates that they copy, so
+# those nets cross up to 120 um: with the constants set here, 286 pins read over the limit after this stage,
+# nearly all SE pins of clock gates and scan flops (464.7 ps at worst). Both ports are left free while repair
+# buffers slew.
 set_max_transition 320 [current_design]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -repair_tns 100
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
 unset_case_analysis [get_ports scan_en]
