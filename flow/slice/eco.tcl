@@ -10,9 +10,15 @@ open_stage $build/9_detail_route.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 
-# Margins in ps above what sign-off asks.
+# Margins in ps above what sign-off asks. The new route of every net costs hold on the port inputs: with 10 ps
+# here, the mesh inputs into u_intake's line buffers lost 15.4 ps to it (-5.4 ps at SS on the extracted SPEF).
+# Setup lost on the new route is repaired by the threshold-voltage stage after this one.
 set ECO_SETUP_MARGIN 10
-set ECO_HOLD_MARGIN 10
+set ECO_HOLD_MARGIN 20
+# Slew margin in percent of the limit. Nets that repair itself adds are timed on placement estimates, and on the
+# first run with 15% (272 ps) the scan enable nets of 55 to 95 loads that it buffered read up to 360 ps once
+# routed, 1.32 times the estimate; 30% (224 ps) keeps such a net under the limit.
+set ECO_SLEW_MARGIN 30
 
 # PARASITICS
 # One set of extraction rules serves both corners, each read on its own.
@@ -62,11 +68,13 @@ puts "eco: $index clock pins buffered"
 # stage's gate clones and stand-ins hang their SE pins on the scan enable nets of the gates that they copy, so
 # those nets cross up to 120 um: with the constants set here, 286 pins read over the limit after this stage,
 # nearly all SE pins of clock gates and scan flops (464.7 ps at worst). Both ports are left free while repair
-# buffers slew.
+# buffers slew. The report at the end of this stage still showed those pins at their slew from before the
+# repair (453.7 ps at u_xbar.g_buffer[4].u_gate_0.u_icg/SE, both times) with the constants set again, while the
+# next stage, reading the same SPEF afresh, read 265.9 ps there: the true figures are the next stage's.
 set_max_transition 320 [current_design]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 15
+repair_design -slew_margin $ECO_SLEW_MARGIN
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -repair_tns 100
