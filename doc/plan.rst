@@ -162,7 +162,9 @@ Cell budget
      - 31,460 at synthesis and 36,542 routed: 21,963 logic cells, 6,456 flops (3,072 in line buffers), 32 clock gates, 1,000 clock buffers, 4,396 repeaters, 125 setup, 2,559 hold and 11 port buffers
    * - spine
      - about 16,000 cells at synthesis and 22,000 placed, with about 6,000 bus repeaters
-     - 36,179 at synthesis and 66,444 routed on the first partition: 22,770 logic cells, 10,678 flops and latches, 2,085 clock buffers, 12,546 repeaters, 17,370 hold and 803 port buffers; the clock distribution of the slice floorplan aims at about 2,850 hold buffers
+     - 36,179 at synthesis and 53,748 routed at 650 x 408 um on the signed-off partition: 22,769 logic cells, 10,678 flops and latches, 187 clock gates, 2,543 clock tree cells, 12,575 repeaters, 93 setup, 4,112 hold and 783 port buffers, 8 clock selection cells
    * - SLVT
      - at most 32% of cells at every level
-     - 6.4% in the partition, 1.4% in the spine
+     - 6.4% in the partition, 2.2% in the spine
+
+The budgets are the plan's first estimates; the sizes that the design needs are those of the last column, from ``make cell-kinds`` on the final databases (the partition's of its rebuild at 150 x 144 um, the top's of its rebuild at 650 x 408 um) and ``make floorplan-final`` for the SLVT share. The spine needs about twice its budget of cells at synthesis, 10,645 of its 36,179 being flops, 7,603 of them in the request intake and the return crossbar; its 12,575 repeaters and 4,112 hold buffers follow from the 650 um die and the four clock groups. Neither level pads or cuts function to meet the budget.

@@ -2,13 +2,15 @@ SCAN_BUILD := build/scan
 XCHECK_BUILD := build/xcheck
 
 # INPUTS
-# The most recently written database of each level from stitching on. It goes with the chain map as it stands,
-# even while a rerun of the flow has not yet reached the later stages. These targets never rebuild a database.
+# The most recently written database of each level from stitching on, the final one among them. It goes with the
+# chain map as it stands, even while a rerun of the flow has not yet reached the later stages. These targets never
+# rebuild a database. The top's final stage gives the scan_out ports their own nets back, so the numbered
+# database before it reads each port as driven twice.
 ifndef SCAN_SUBBANK_ODB
 SCAN_SUBBANK_ODB := $(firstword $(shell ls -t build/llc_subbank/[4-9]_*.odb 2>/dev/null))
 endif
 ifndef SCAN_SLICE_ODB
-SCAN_SLICE_ODB := $(firstword $(shell ls -t build/llc_slice/[5-9]_*.odb 2>/dev/null))
+SCAN_SLICE_ODB := $(firstword $(shell ls -t build/llc_slice/final.odb build/llc_slice/[5-9]_*.odb 2>/dev/null))
 endif
 SCAN_SUBBANK_MAP ?= build/llc_subbank/chains.tsv
 SCAN_SLICE_MAP ?= build/llc_slice/scan_chains.tsv

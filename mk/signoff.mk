@@ -2,7 +2,7 @@
 # Every level from a clean checkout to GDS and its views, the sign-off command on each level, and the project's
 # own checks on the final databases. Every step runs even when one before it fails, and the target fails at the
 # end if any did.
-.PHONY: signoff floorplan-final
+.PHONY: signoff floorplan-final floorplan-final-selftest
 
 floorplan-final:
 	LEVEL=llc_subbank ODB=$(SUBBANK_BUILD)/7_final.odb CHAIN_MAP=$(SUBBANK_BUILD)/chains.tsv FLOW_DIR=$(SUBBANK_FLOW) \
@@ -10,9 +10,22 @@ floorplan-final:
 	LEVEL=llc_slice ODB=$(SLICE_BUILD)/final.odb CHAIN_MAP=$(SLICE_BUILD)/scan_chains.tsv FLOW_DIR=$(SLICE_FLOW) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The partition's sign-off run goes on beside the top's build, and the top's beside the own checks, so that the
-# whole target takes the time of the two builds and the top's run. Each run's output is in build/logs. A release
-# passes its bars with SIGNOFF_ARGS=--release, and records its figures with --record.
+# Passes only if the check fails on a copy of the top whose mesh and memory pins stand off the spine.
+FLOORPLAN_SELFTEST := build/floorplan_selftest
+floorplan-final-selftest:
+	@mkdir -p $(FLOORPLAN_SELFTEST)
+	ODB_IN=$(SLICE_BUILD)/final.odb ODB_OUT=$(FLOORPLAN_SELFTEST)/pins.odb \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan/pin_off_spine.tcl > $(FLOORPLAN_SELFTEST)/pins_move.log 2>&1
+	! LEVEL=llc_slice ODB=$(FLOORPLAN_SELFTEST)/pins.odb CHAIN_MAP=$(SLICE_BUILD)/scan_chains.tsv FLOW_DIR=$(SLICE_FLOW) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_SELFTEST)/pins.log 2>&1
+	grep -q "FAIL mesh_pins: .* 1 off the west edge" $(FLOORPLAN_SELFTEST)/pins.log
+	grep -q "FAIL memory_pins: .* 1 off the east edge" $(FLOORPLAN_SELFTEST)/pins.log
+	@echo "floorplan-final-selftest: the pin checks fail on pins off the spine"
+
+# The partition's sign-off run goes on beside the top's build. The top's run takes up to 19 GB and its decks more,
+# so the own checks follow it: beside it, with flat timing's two 11 GB sessions, the machine's 47 GB ran out and
+# the run was killed. Each run's output is in build/logs. A release passes its bars with SIGNOFF_ARGS=--release;
+# the figures are recorded (--record) in a run of their own, since the command refuses both in one run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SIDE_JOBS ?= 4
@@ -24,12 +37,12 @@ signoff: deps
 	{ signoff run signoff/llc_subbank.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_llc_subbank.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff_llc_subbank.rc; } & \
 	$(MAKE) slice-gds || failed="$$failed slice-gds"; \
-	{ signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_llc_slice.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/signoff_llc_slice.rc; } & \
+	wait; \
+	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_llc_slice.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/signoff_llc_slice.rc; \
 	for step in floorplan-final scan-sim scan-in-proof scan-enable-proof xcheck flat-timing shift-ir handoff; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
-	wait; \
 	for level in llc_subbank llc_slice; do \
 	  grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$level.log || echo "signoff: no verdict from $$level"; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/signoff_$$level.rc 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \

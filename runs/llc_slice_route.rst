@@ -477,3 +477,54 @@ The stage's second run took 60 cells added or moved, 21 swapped and 57 changed n
   eco_slew: u_xbar.g_buffer\[5\].flit_0_here\[219\]_reg/SI had no access point; wires of 32 nets around it taken out, routing again
 
 A copy of the stage run up to its legalisation, with the same repair, showed no new, moved or swapped cell within 3 um of that flop in its row or the rows beside it, and the flop's scan input net (``_02203_``, from ``u_xbar.g_buffer[5].flit_0_here[227]_reg`` through ``hold40497``) unchanged. So neither the stage's edits nor the neighbours' wires explain the miss, which matches what the sign-off tool's notes on closing (``signoff help closing``) report for an ECO's detailed route on a routed block: DRT-1231 on nets that were not touched; its cause in the router was not found. The stage's retry was still routing when this record was written. The first ECO's route of the whole top on its guides reached that pin, so the stage's last fallback, every net routed again, should pass as that route did, in about its time (95 minutes). Each incremental run took as long as that full route: every pass of the detailed router covers the whole die, whatever the number of nets without wires.
+
+The second ECO was stopped there. It is replaced in the flow by the stages below, and ``flow/slice/eco_slew.tcl`` is removed.
+
+Scan enable slew in the ECO, and setup by threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes replace the second ECO:
+
+- The ECO itself (``flow/slice/eco.tcl``) repairs slew with ``scan_en`` and ``test_mode`` free, so that the scan enable nets are buffered before its route of every net.
+- A threshold-voltage stage after it (``make slice-vt``: ``flow/slice/vt.tcl`` chooses the swaps, ``flow/slice/vt_apply.tcl`` makes them on the ECO's database read afresh), as in the partition's stage of that name. A swap keeps the cell's outline and pins, so no net is routed again; ``vt_apply.tcl`` stops if a routed net lost its wires or if hold fails after the swaps.
+
+Trial of the threshold-voltage stage on a copy of the first ECO's database and SPEF (``BUILD_DIR`` a folder of its own, 3 threads): one round of 37 swaps took setup at SS from -26.4 to +10.5 ps, TNS to 0, with hold unchanged (+8.1 ps at SS, +6.8 ps at FF) and all 58,713 routed nets keeping their wires.
+
+The ECO with the ports free, first run (``make slice-eco``, 12 threads, 98 min). Its repair found 116 slew violations and inserted 131 buffers. Read afresh by the next stage on its SPEF:
+
+::
+
+  9c_vt_before: setup wns by corner (ps) ss -17.6, ff 244.3, tns -65.7, hold wns ss -5.4, ff -2.1
+  vt: round 1, setup wns at ss 11.2 ps
+  vt: 33 cells changed flavour
+  Error: vt_apply.tcl, 68 vt_apply: hold fails at ss after the swaps
+
+- Hold: the new route took 15.4 ps from the ECO's 10 ps margin on the mesh inputs into ``u_intake.g_buffer[0].u_buffer.push_data``, worst ``mesh_wdat_data[26]`` at -5.4 ps at SS (five endpoints at SS, one at FF). Each of these paths already had two hold buffers. The port's input delay counts from the register nearest the mean arrival (655.7 ps early), while this register's clock arrives late at 809.2 ps. The port registers were within 35.4 ps of the mean midway at SS and 26.2 ps at FF on this database (``report_clock_plan`` of the clock stage run on it), so the clock stands within its plan, and the miss is the route's.
+- Slew: 26 pins over the limit, all on the scan enable nets of ``u_wbchain`` and ``snp_credit``, up to 360.1 ps at ``u_wbchain.wb_grant[3]_reg/SE``. These nets were made by the repair itself, from ``BUFx24`` drivers with 55 to 95 loads. They were timed on placement estimates against a target of 272 ps (15% margin), and read up to 1.32 times that once routed.
+- The report at the end of the ECO still showed the 286 scan enable pins of the last database at their old figures (453.7 ps at ``u_xbar.g_buffer[4].u_gate_0.u_icg/SE`` before and after), while the next stage, reading the same SPEF afresh, read 265.9 ps there. With ``scan_en`` held constant again after the repair, the timer did not update the slew of those pins in that session. The figures that count are the next stage's.
+
+The ECO's margins were raised from what the first run measured: hold 20 ps (15.4 ps lost), and slew 30%, a target of 224 ps, which stays under 320 ps at 1.32 times. Second run (107 min):
+
+::
+
+  9b_eco_before: setup wns by corner (ps) ss -55.1, ff 246.9, tns -877.1, hold wns ss -16.6, ff -15.2
+  [INFO RSZ-0034] Found 481 slew violations.
+  [INFO RSZ-0038] Inserted 550 buffers in 465 nets.
+  [INFO RSZ-0051] Resized 49 instances: 0 up, 0 up match, 0 down, 49 VT
+  [INFO RSZ-0046] Found 743 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 590 hold buffers.
+  eco: wires of 58470 nets destroyed
+  eco: 0 violations left
+  9b_eco: setup wns by corner (ps) ss -30.3, ff 250.6, tns -140.8, hold wns ss 17.7, ff 11.2
+
+The detailed router's passes left 13,862, 1,885, 1,098, 22, 1, 1 and 0 markers. The threshold-voltage stage, on 12 threads in 5 min:
+
+::
+
+  9c_vt_before: setup wns by corner (ps) ss -30.3, ff 250.6, tns -140.8, hold wns ss 17.7, ff 11.2
+  vt: round 1, setup wns at ss 10.5 ps
+  vt: 74 cells changed flavour
+  vt_apply: all 59626 routed nets keep their wires
+  9c_vt: setup wns by corner (ps) ss 10.5, ff 250.6, tns 0.0, hold wns ss 17.7, ff 11.2
+
+No pin is over the slew limit on that reading. The top then holds 53,748 cells (20,171 buffers) and 10,645 flops, with 2.3% SLVT.

@@ -279,3 +279,29 @@ Flat timing with the rebuilt partition
      - +696.5, +31.0 and +6.8 ps, every phase crossing holding
 
 Every miss lies at the partition boundary, on a top whose tree was balanced to other views, and the rebuilt partition left only a sixth of the TNS. The top is to be built again on the new outline with its new clock stage and balanced to the rebuilt partition's views, whose insertion at SS is 262 to 429 ps.
+
+Fifth sign-off run: the top rebuilt at 650 x 408 um
+===================================================
+
+The top of ``llc_slice_route.rst`` (Rebuild at 650 x 408 um on the partition's final views; Scan enable slew in the ECO, and setup by threshold voltage), built by the flow of commit aec0227, with the signed-off partition's views and GDS. The flow's own figures on the final database's extracted SPEF: setup +10.5 ps at SS (TNS 0), hold +17.7 ps at SS and +11.2 ps at FF.
+
+Flat timing on the rebuilt top
+------------------------------
+
+``make flat-timing FLAT_JOBS=2 FLAT_THREADS=2`` (about 32 min) with the partition's final netlist and SPEF in all eight places:
+
+::
+
+  func    ss    setup WNS    -23.1 TNS      -51.3  hold WNS     38.4 TNS        0.0  boundary hold     38.5  unannotated    0    641 s  FAIL
+  func    ff    setup WNS        - TNS          -  hold WNS    -12.1 TNS    -1658.6  boundary hold    -12.1  unannotated    0    557 s  FAIL
+  capture ss    setup WNS    -23.1 TNS      -51.3  hold WNS     38.4 TNS        0.0  boundary hold     38.5  unannotated    0    647 s  FAIL
+  capture ff    setup WNS        - TNS          -  hold WNS    -12.1 TNS    -1658.6  boundary hold    -12.1  unannotated    0    571 s  FAIL
+  shift   ss    setup WNS    694.1 TNS        0.0  hold WNS     38.4 TNS        0.0  boundary hold    139.1  unannotated    0    954 s  PASS
+  shift   ff    setup WNS        - TNS          -  hold WNS      9.5 TNS        0.0  boundary hold     40.2  unannotated    0    854 s  PASS
+
+Shift passes in both corners and every phase crossing holds (+9.5 ps at FF at worst, within one phase). Against the earlier top (setup -52.5 ps, TNS -382.3 ps; hold -11.6 ps), setup is better and now misses only into ``u_bank_3``; hold misses only out of ``u_bank_2``:
+
+- Hold, -12.1 ps at FF, from the ``ret_data`` registers of ``u_bank_2`` into ``u_xbar.g_buffer[2]`` (``flit_0_here`` and ``flit_1_here``). The flat path launches at 380.2 ps on the partition's register and reaches the top pin after 223 ps from the partition's clock pin. The partition's FF view gives that arc (clock to ``ret_data[145]``) 250 to 256 ps, since ``write_timing_model`` writes one delay for each arc, taken with the late derate of the partition's SDC (1.05), where the flat hold check takes the early one (0.95): the view is about 27 ps slow for hold. The top's own hold repair is judged on the view and saw these paths above its margin. ``u_bank_2``'s clock pin also arrives earliest of the eight against its target at FF (-14.0 ps on the ECO's database); the other partitions' outputs hold by +1.2 ps (``u_bank_1``) to +52.7 ps.
+- Setup, -23.1 ps at SS, four endpoints, from ``u_intake.g_buffer[0].u_buffer.read_ptr`` into ``u_bank_3/u_dpath.wr_q_data``, whose input path inside the partition runs through six hold buffers (the last five alone 144 ps at SS) that the partition's own hold repair put on its input budget.
+
+Both misses sit at the partition boundary, where the top reads the partition through its views. The fix planned is a fast view written from the early delays, so that the top's hold repair sees what flat timing sees, and a scripted ECO on the routed top from flat timing's paths; neither has been run.

@@ -304,10 +304,18 @@ if {$level == "llc_subbank"} {
   }
   report_check keepout [expr {$placement_blocked && [llength $missing_layers] == 0 && [llength $intruders] == 0}] "placement blockage [expr {$placement_blocked ? {present} : {missing}}], layers without obstruction {$missing_layers}, [llength $intruders] cells inside"
 
-  lassign [check_pins {mesh_*} {west} {M4 M6} {140 240}] seen bad
-  report_check mesh_pins [expr {$seen > 0 && [llength $bad] == 0}] "$seen pins, [llength $bad] off the west edge, M4 or M6 or the spine [lrange $bad 0 3]"
-  lassign [check_pins {mem_*} {east} {M4 M6} {140 240}] seen bad
-  report_check memory_pins [expr {$seen > 0 && [llength $bad] == 0}] "$seen pins, [llength $bad] off the east edge, M4 or M6 or the spine [lrange $bad 0 3]"
+  # The spine is the band between the two rows of partitions, 100 um high by the slice floorplan's outline.
+  set spine_low 0.0
+  set spine_high 0.0
+  if {[dict size $partitions] == 8} {
+    set spine_low [tcl::mathfunc::max {*}[lmap index {4 5 6 7} {um [[[dict get $partitions u_bank_$index] getBBox] yMax]}]]
+    set spine_high [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {um [[[dict get $partitions u_bank_$index] getBBox] yMin]}]]
+  }
+  set spine [list $spine_low $spine_high]
+  lassign [check_pins {mesh_*} {west} {M4 M6} $spine] seen bad
+  report_check mesh_pins [expr {$seen > 0 && [llength $bad] == 0}] "$seen pins, [llength $bad] off the west edge, M4 or M6 or the spine (y $spine_low to $spine_high um) [lrange $bad 0 3]"
+  lassign [check_pins {mem_*} {east} {M4 M6} $spine] seen bad
+  report_check memory_pins [expr {$seen > 0 && [llength $bad] == 0}] "$seen pins, [llength $bad] off the east edge, M4 or M6 or the spine (y $spine_low to $spine_high um) [lrange $bad 0 3]"
   lassign [check_pins {ahb_* hclk hresetn clk rst_n test_* scan_*} {south} {M7}] seen bad
   report_check south_pins [expr {$seen > 0 && [llength $bad] == 0}] "$seen pins, [llength $bad] off the south edge or M7 [lrange $bad 0 3]"
 

@@ -58,8 +58,8 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | command | what it does |
 |---|---|
 | `make ci` | the CI set: lock, design, bench, mutants and coverage of the top; the partition through global placement with its early checks and floorplan targets; the top's early checks on its synthesized netlist |
-| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`, and its second ECO for the scan enable's slew and setup by threshold voltage, `make slice-eco-slew`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases; the partition's run goes on beside the top's build and the top's beside the own checks, with their output in `build/logs`, and `SIGNOFF_ARGS=--release` applies the release bars |
+| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`, and its threshold-voltage stage, `make slice-vt`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases; the partition's run goes on beside the top's build, the own checks follow the top's run (beside it the machine's 47 GB ran out), the output is in `build/logs`, and `SIGNOFF_ARGS=--release` applies the release bars (the command records figures only in a run without them) |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
 | `make scan-enable-proof` | the netlist proof behind the shift-mode false paths to the D pins of the top's scan flops |
@@ -68,6 +68,6 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | `make cell-kinds` | cells and area of each level's final database by kind (logic, flops, clock tree, repeaters, setup, hold and port buffers) |
 | `make model` | the Murphi protocol models (outside CI) |
 
-Each own check has a self-test target (`-selftest`) that passes only when the check fails on its bad inputs in tests/cases.
+Each own check has a self-test target (`-selftest`) that passes only when the check fails on its bad inputs in tests/cases; `make floorplan-final-selftest` moves two of the top's port pins off the spine in a copy of its final database.
 
 The test command is `bash .ci/run`.
