@@ -261,12 +261,12 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, which stands for all corners with a 10% derate in place of 5%. Timing figures on paths into or out of a macro are therefore estimates, and so is any view that contains such paths, at both levels and at all corners. The drop figures rest on the SRAMs at the specification's power and are estimates too. The kit has no layout of the SRAMs, so their cells are empty in the GDS.
 
-The current top was built on views of the first partition taken at its global route, and its timing figures are estimates until it is built again on the final views of the rebuilt partition. Flat timing reads the final netlist and SPEF of the partition in their place.
+The top is built on the final views of the signed-off partition. Its own timing reads the partition through those views, whose one delay for each arc carries the late derate; flat timing reads the partition's final netlist and SPEF in their place and finds the fast view about 27 ps slow for hold at the partition's outputs (below).
 
 Not signed off
 --------------
 
-The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The slice is not. These items stand open in ``signoff/pending``:
+The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The slice is not. Its top, rebuilt at 650 x 408 um on the partition's final views, met every limit that its whole sign-off run had reported when these notes were written (``runs/llc_slice_signoff.rst``, Fifth sign-off run), but that run cannot pass, since two of its pending rows named misses that no longer exist; the next whole run is the one that can sign it off. This item stands open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -274,21 +274,9 @@ The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.
    * - item
      - figure
      - run
-   * - ``llc_slice:levels``
-     - the top is built again at 650 x 408 um on the partition's final views; its second ECO has not finished, and no sign-off run has read it
-     - ``runs/llc_slice_route.rst``, Rebuild at 650 x 408 um on the partition's final views
-   * - ``llc_slice:electrical``
-     - 286 scan enable pins over the slew limit after the rebuilt top's first ECO, which the second ECO repairs
-     - ``runs/llc_slice_route.rst``
-   * - ``llc_slice:slack``
-     - setup -26.4 ps at SS after the rebuilt top's first ECO, which the second ECO repairs by threshold voltage
-     - ``runs/llc_slice_route.rst``
-   * - ``llc_slice:clocks``
-     - port registers within 36.9 ps of their mean arrival at SS in the rebuilt top's clock stage, against 62.5 ps; not yet measured by sign-off (117.1 ps on the earlier top)
-     - ``runs/llc_slice_clock_plan.rst``
    * - ``flat_timing``
-     - setup -52.5 ps at SS at the partition boundary and hold -11.6 ps at FF, on the earlier top with the rebuilt partition; not yet run on the rebuilt top
-     - ``runs/llc_slice_signoff.rst``
+     - func and capture setup -23.1 ps at SS into ``u_bank_3``, hold -12.1 ps at FF out of ``u_bank_2``; shift passes and every phase crossing holds. A chip that times the slice through the partition's views sees these paths about 27 ps better for hold than they are.
+     - ``runs/llc_slice_signoff.rst``, Flat timing on the rebuilt top
 
 The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs. Note that in shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has its rising ``CLK`` to ``GCLK`` arc conditioned on its enables, and OpenSTA drops it once the test enable is held high, so that the registers behind a clock gate get no rising clock. Our flat timing and the partition's shift views read copies of the kit's SEQ Liberty without that condition (``make icg-liberty``), and a chip team that times shift with OpenSTA needs the same.
 

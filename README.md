@@ -2,42 +2,46 @@
 
 Kiang-LLC is one 128 KB slice of the shared last-level cache of a 128-core server processor, with the coherence directory kept in its tag entries. It is built in ASAP7 for 800 MHz at the SS corner: eight hardened sub-bank partitions (`llc_subbank`, four skew-associative ways of 64 sets, 12 SRAM macros each) placed in two mirrored rows of four around a top spine (`llc_slice`) that carries request intake, the return crossbar, memory and snoop traffic, timestamps, partition-size feedback, the registers and the scan clocking.
 
-![The slice top after detailed placement: eight partitions around the spine, the keep-out in red](runs/llc_slice_place.png)
+![The final slice, 650 x 408 um: eight partitions in two rows around the spine](runs/llc_slice_route.png)
 
 The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/interface.rst`, the partition in `doc/partition.rst` and `doc/subbank.rst`, the spine in `doc/spine.rst`, test clocking in `doc/test.rst`, the floorplans in `doc/floorplan.rst` and `doc/floorplan_subbank.rst`, verification in `doc/verification.rst` and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-The partition is rebuilt at the specification's outline of 150 x 144 um, with calibrated wire estimates, repair margins for routing, 0.6 um supply straps over its macros and bounded clock leaves. Its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2, so the partition is signed off (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um). The top is not signed off. It is built again at 650 x 408 um on the signed-off partition's final views, with the clock distribution planned in `doc/floorplan.rst` and worked through in `doc/design_review.rst` (C1 to C10), and routed with no marker (runs/llc_slice_route.rst, Rebuild at 650 x 408 um on the partition's final views). Its ECO left setup -26.4 ps at SS and 286 scan enable pins over the slew limit on its extracted parasitics, and a second scripted ECO (`make slice-eco-slew`) repairs both. Its incremental route stopped twice on one scan input without an access point (DRT-1231) and was still routing when this status was written, so no final database exists and no sign-off run has read the rebuilt top. The table's top figures are still those of the earlier top, built on views of the first 150 x 130 um partition, whose whole run gave `SIGNOFF OPEN` (runs/llc_slice_signoff.rst). No release has been made: a clean `make signoff` needs both levels built in turn (the partition took 3 h 41 min and the top so far 5 h 30 min on this machine) and the top's whole sign-off run (about 2 h) after them. Every open item stands in `signoff/pending` with its figure.
+The partition is signed off: its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2 (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml` on the rebuild at 150 x 144 um, runs/llc_subbank_route.rst |
-| core clock at SS, top | as above | setup +3.4 ps at SS, hold +6.8 ps (worst at FF), every mode, on views of the first 150 x 130 um partition taken at its global route (estimate) | `signoff run signoff/llc_slice.toml -D partition=build/llc_subbank/early_views`, runs/llc_slice_signoff.rst (fourth run) |
-| flat timing across the hierarchy | as above, hold across every phase crossing | on the current top (built on the first partition's early views) with the rebuilt partition: func setup -52.5 ps at SS (TNS -0.38 ns, into `u_bank_0`), hold -11.6 ps at FF (out of `u_bank_7`); shift passes (setup +696.5 ps, hold +31.0 ps at SS and +6.8 ps at FF, the registers behind clock gates clocked) and every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst |
-| routing | no marker | partition passes (0 markers, 0 opens); top routed clean (0 markers after its ECO) | `signoff run`, `make slice-eco` |
-| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top slew passes (43.7 ps), port registers of `clk` up to 117.1 ps from the mean at SS (227 of 1,251) | `signoff run` on both levels |
-| partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` on the rebuild at 150 x 144 um |
-| slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 1 (`scan_out_port_0/A`, 0.371 ns) | `signoff run` on both levels |
-| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top | 0.612% partition (rebuild at 150 x 144 um), 0.879% top (estimates, the SRAMs at the specification's power) | `make shift-ir` |
-| top static IR drop | 1.6% of the supply, the top's share | 1.43% VDD, 1.48% VSS from the bumps of `[power]` (estimate, the partitions at their own run's power) | `signoff run signoff/llc_slice.toml` on the rebuilt top, runs/llc_slice_signoff.rst |
-| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); the top rebuilt and routed at 650 x 408 um (265,200 um2), not yet read by sign-off | `signoff run` goals |
-| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` |
-| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` |
-| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` |
-| partition cells | about 28,000 | 31,460 at synthesis, 36,542 routed (21,963 logic, 6,456 flops, 1,000 clock tree, 4,396 repeaters, 2,559 hold buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make cell-kinds` |
-| spine cells | about 16,000 at synthesis | 36,179 at synthesis, 66,444 routed (33,470 without buffers) | `make slice-synth`, `make slice-final` |
-| SLVT share | at most 32% of cells | partition 6.4%, top 1.4% of logic cells | `make floorplan-final` |
-| partition utilization | at least 53% | 56.8% routed, in 150 x 144 um | `make floorplan-final` |
-| channels | at most 12 um | 10.03 um | `make floorplan-final` |
-| scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% | `make floorplan-final` |
-| global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-final` |
-| RTL line and branch coverage | at least 90% | 99.6% and 99.3% | `signoff run ... --only coverage` (CI) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | passed | `signoff run ... --only mutants` (CI) |
-| no control output unknown after reset | four-state simulation | passed on the rebuilt partition and on the current top | `make xcheck` |
-| scan shift through every chain | lengths as the chain maps | passed on the rebuilt partition (4 x 1,614 bits) and on the current top, slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim` |
+The top is not signed off. It is built at 650 x 408 um on the signed-off partition's final views by the flow of commit aec0227 and routed with no marker. Its whole sign-off run on that database (runs/llc_slice_signoff.rst, Fifth sign-off run) had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, grid, mutants, macros, placement, LVS, parasitics, corners, crossings and DRC when this status was written, with clocks, levels, IR, power and the constraint checks still running. Its `slack` and `electrical` checks met every limit (setup +10.5 ps at SS, hold +14.7 ps at FF, no pin over the slew limit) but failed, because their pending rows named misses that no longer exist and the command fails a row that nothing fails under. Those rows are removed, so this run cannot give `SIGNOFF PASS`; the next whole run is the one that can sign the top off. Flat timing across the hierarchy, one of the own checks, fails at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2`, where the partition's fast view is about 27 ps slow for hold (`signoff/pending`, `flat_timing`).
 
-Figures through the SRAM macros rest on their typical-only timing views and are estimates. The top's current layout was built on views of the first partition taken at its global route with placement parasitics, so its own timing figures are estimates too, and its flat timing and top figures are from the first partition.
+No release has been made. A clean `make signoff` builds both levels in turn and then runs the top's sign-off: the partition takes about 3 h 40 min, the top about 4 h and its sign-off run about 1 h 45 min on this machine, longer than one working session. One attempt at aec0227 ran beside the top's sign-off run and was stopped after 36 minutes, when the machine's 47 GB ran out (both runs were killed); `make signoff` now runs the own checks after the top's run.
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml`, runs/llc_subbank_route.rst (Rebuild at 150 x 144 um) | 85623c2 |
+| core clock at SS, top | as above | setup +10.5 ps at SS, hold +14.7 ps at FF in func and capture; shift setup +694.1 ps, hold +17.6 ps at FF | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Fifth sign-off run) | aec0227 |
+| flat timing across the hierarchy | as above, hold across every phase crossing | **fails**: func and capture setup -23.1 ps at SS into `u_bank_3` (TNS -51.3 ps), hold -12.1 ps at FF out of `u_bank_2` (TNS -1,658.6 ps); shift passes (setup +694.1 ps, hold +38.4 ps at SS and +9.5 ps at FF) and every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the rebuilt top) | aec0227 |
+| routing | no marker | partition 0 markers, 0 opens; top 0 markers after its ECO | `signoff run` on the partition, `make slice-eco` | 85623c2, aec0227 |
+| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top port registers within 35.4 ps at SS and 26.2 ps at FF, midway, on the ECO's database (the flow's report; the sign-off run's `clocks` had not reported when this table was written) | `signoff run signoff/llc_subbank.toml`; runs/llc_slice_route.rst | 85623c2, aec0227 |
+| partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` | 85623c2 |
+| slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 0 pins over (worst 0.286 ns at SS, `wire21812/A`) | `signoff run` on both levels | 85623c2, aec0227 |
+| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.612% partition, 0.734% top (phase 2, `u_bank_2`), 1.346% VDD and 1.327% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir` | aedc292 |
+| top static IR drop | 1.6% of the supply, the top's share | 1.43% VDD, 1.48% VSS on the earlier top (estimate); the rebuilt top's `ir` had not reported when this table was written | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (fourth run) | earlier top |
+| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run`, `size` | 85623c2, aec0227 |
+| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` | aec0227 |
+| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` | aec0227 |
+| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` | aec0227 |
+| partition cells | about 28,000 | 31,460 at synthesis, 36,542 routed (21,963 logic, 6,456 flops, 1,000 clock tree, 4,396 repeaters, 2,559 hold buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make cell-kinds` | 85623c2 |
+| spine cells | about 16,000 at synthesis | 36,179 at synthesis, 53,748 routed (22,769 logic, 10,678 flops and latches, 2,543 clock tree, 12,575 repeaters, 4,112 hold buffers) | `make slice-synth`, `make cell-kinds` | aec0227 |
+| SLVT share | at most 32% of cells | partition 6.4%, top 2.2% of logic cells | `make floorplan-final` | aedc292 |
+| partition utilization | at least 53% | 56.8% routed, in 150 x 144 um | `make floorplan-final` | aedc292 |
+| channels | at most 12 um | 10.03 um | `make floorplan-final` | aedc292 |
+| scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% (2,607 to 2,708 flops) | `make floorplan-final` | aedc292 |
+| global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-global-route` | 85623c2, aec0227 |
+| RTL line and branch coverage | at least 90% | 99.6% and 99.3% | `signoff run ... --only coverage` (CI) | CI |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | passed | `signoff run`, `mutants` | 85623c2, aec0227 |
+| no control output unknown after reset | four-state simulation | passed on both final databases (the partition's in an earlier run on the same database) | `make xcheck` | 85623c2, aedc292 |
+| scan shift through every chain | lengths as the chain maps | passed on both final databases (the partition's in an earlier run on the same database); slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim` | 85623c2, aedc292 |
+
+Figures through the SRAM macros rest on their typical-only timing views and are estimates. The commit column names the commit whose flow built the database behind the figure; the own checks ran with the scripts of aedc292.
 
 ## RTL freeze
 
