@@ -305,3 +305,26 @@ Shift passes in both corners and every phase crossing holds (+9.5 ps at FF at wo
 - Setup, -23.1 ps at SS, four endpoints, from ``u_intake.g_buffer[0].u_buffer.read_ptr`` into ``u_bank_3/u_dpath.wr_q_data``, whose input path inside the partition runs through six hold buffers (the last five alone 144 ps at SS) that the partition's own hold repair put on its input budget.
 
 Both misses sit at the partition boundary, where the top reads the partition through its views. The fix planned is a fast view written from the early delays, so that the top's hold repair sees what flat timing sees, and a scripted ECO on the routed top from flat timing's paths; neither has been run.
+
+The whole run
+-------------
+
+``signoff run signoff/llc_slice.toml -j 8 --record``, alone on the machine (an earlier start beside flat timing and a second build was killed when the 47 GB ran out). Checks as reported, with their time from the start:
+
+::
+
+  PASS  lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, grid, mutants, macros, placement
+  PASS  lvs          7 of 7 items passed, 3636 s
+  PASS  parasitics   3 of 3 items passed, 4154 s
+  FAIL  electrical   19 of 20 items passed, 4154 s
+          fail pending/*: nothing fails under the pending row llc_slice:electrical: remove the row
+  FAIL  slack        54 of 55 items passed, 4156 s
+          fail pending/*: nothing fails under the pending row llc_slice:slack: remove the row
+  PASS  corners, crossings
+  PASS  drc          3 of 3 items passed, 4822 s
+  FAIL  clocks       27 of 28 items passed, 6257 s
+          fail pending/*: nothing fails under the pending row llc_slice:clocks: remove the row
+  PASS  constrained, exceptions, sdc, power
+  PASS  ir           2 of 2 items passed, 7441 s
+
+Its timing reports give setup +10.5 ps at SS and hold +14.7 ps at FF in func and capture, setup +694.1 ps and hold +17.6 ps at FF in shift, and slew at most 0.286 ns (``wire21812/A`` at SS). The IR analysis gives 1.33% on VDD and 1.31% on VSS. The three failing checks met their limits and failed on pending rows that the earlier top needed; the rows, and that of ``levels``, are removed from ``signoff/pending``. The routing, goals and levels checks had not reported when this record was written, and the run's verdict cannot be a pass.

@@ -10,7 +10,7 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 The partition is signed off: its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2 (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um).
 
-The top is not signed off. It is built at 650 x 408 um on the signed-off partition's final views by the flow of commit aec0227 and routed with no marker. Its whole sign-off run on that database (runs/llc_slice_signoff.rst, Fifth sign-off run) had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, grid, mutants, macros, placement, LVS, parasitics, corners, crossings, DRC, constrained, exceptions, sdc and power when this status was written, with IR, routing, goals and levels still running. Its `slack`, `electrical` and `clocks` checks met every limit (setup +10.5 ps at SS, hold +14.7 ps at FF, no pin over the slew limit, the port registers and clock pins within their bounds) but failed, because their pending rows named misses that no longer exist and the command fails a row that nothing fails under. Those rows are removed, so this run cannot give `SIGNOFF PASS`; the next whole run is the one that can sign the top off. Flat timing across the hierarchy, one of the own checks, fails at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2`, where the partition's fast view is about 27 ps slow for hold (`signoff/pending`, `flat_timing`).
+The top is not signed off. It is built at 650 x 408 um on the signed-off partition's final views by the flow of commit aec0227 and routed with no marker. Its whole sign-off run on that database (runs/llc_slice_signoff.rst, Fifth sign-off run) had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, grid, mutants, macros, placement, LVS, parasitics, corners, crossings, DRC, constrained, exceptions, sdc, power and IR (1.33% VDD, 1.31% VSS) when this status was written, with routing, goals and levels still running. Its `slack`, `electrical` and `clocks` checks met every limit (setup +10.5 ps at SS, hold +14.7 ps at FF, no pin over the slew limit, the port registers and clock pins within their bounds) but failed, because their pending rows named misses that no longer exist and the command fails a row that nothing fails under. Those rows are removed, so this run cannot give `SIGNOFF PASS`; the next whole run is the one that can sign the top off. Flat timing across the hierarchy, one of the own checks, fails at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2`, where the partition's fast view is about 27 ps slow for hold (`signoff/pending`, `flat_timing`).
 
 No release has been made. A clean `make signoff` builds both levels in turn and then runs the top's sign-off: the partition takes about 3 h 40 min, the top about 4 h and its sign-off run about 1 h 45 min on this machine, longer than one working session. One attempt at aec0227 ran beside the top's sign-off run and was stopped after 36 minutes, when the machine's 47 GB ran out (both runs were killed); `make signoff` now runs the own checks after the top's run.
 
@@ -24,7 +24,7 @@ No release has been made. A clean `make signoff` builds both levels in turn and 
 | partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` | 85623c2 |
 | slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 0 pins over (worst 0.286 ns at SS, `wire21812/A`) | `signoff run` on both levels | 85623c2, aec0227 |
 | shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.612% partition, 0.734% top (phase 2, `u_bank_2`), 1.346% VDD and 1.327% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir` | aedc292 |
-| top static IR drop | 1.6% of the supply, the top's share | 1.43% VDD, 1.48% VSS on the earlier top (estimate); the rebuilt top's `ir` had not reported when this table was written | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (fourth run) | earlier top |
+| top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.33% VDD, 1.31% VSS from the bumps of `[power]`, the partitions at their own run's 49.86 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Fifth sign-off run) | aec0227 |
 | outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run`, `size` | 85623c2, aec0227 |
 | hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` | aec0227 |
 | return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` | aec0227 |
