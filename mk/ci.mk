@@ -48,3 +48,4 @@ ci-selftest: ci-subbank
 	@echo "ci-selftest: the floorplan check fails on all three bad inputs"
 	$(MAKE) scan-in-proof-selftest
 	$(MAKE) icg-liberty-selftest
+	$(MAKE) view-checks-selftest

@@ -5,6 +5,9 @@ SUBBANK_COMMON := flow/common/platform.tcl flow/common/report.tcl flow/common/op
 SUBBANK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llc_subbank.json"))["files"]))')
 SUBBANK_ENV := env TMPDIR=/tmp LEVEL=llc_subbank BUILD_DIR=$(SUBBANK_BUILD) SDC_FILE=$(SUBBANK_SDC) SLVT_MAX_PCT=32
 
+# Where 'make subbank-views' writes the views; another folder keeps those that a top was built on.
+SUBBANK_VIEWS_DIR ?= $(SUBBANK_BUILD)/views
+
 # SYNTHESIS SETTINGS
 SUBBANK_CANDIDATES ?= 16
 SUBBANK_FLAVOURS ?= L R SL
@@ -56,8 +59,10 @@ $(SUBBANK_BUILD)/6_4_clock.stamp: $(SUBBANK_BUILD)/6_3_vt.odb FORCE
 $(SUBBANK_BUILD)/7_final.stamp: $(SUBBANK_BUILD)/6_4_clock.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/final.tcl flow/common/stream.py $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
-$(SUBBANK_BUILD)/views.stamp: $(SUBBANK_BUILD)/7_final.odb FORCE
-	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/views.tcl $(SUBBANK_FLOW)/mode_sdc.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
+$(SUBBANK_VIEWS_DIR)/views.stamp: $(SUBBANK_BUILD)/7_final.odb FORCE
+	@mkdir -p $(SUBBANK_VIEWS_DIR)
+	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/views.tcl $(SUBBANK_FLOW)/view_model.tcl $(SUBBANK_FLOW)/view_checks.py $(SUBBANK_FLOW)/mode_sdc.tcl \
+	  $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 # STAGES
 # A failed stage removes its output, so that the next make starts it again.
@@ -142,15 +147,15 @@ $(SUBBANK_BUILD)/7_final.odb: $(SUBBANK_BUILD)/7_final.stamp
 	@cat $(SUBBANK_BUILD)/7_final.timing.txt
 
 # Views for the top: abstract, Liberty and SPEF at each corner, the final netlist and the constraints of each mode.
-$(SUBBANK_BUILD)/views/llc_subbank.lef: $(SUBBANK_BUILD)/views.stamp
-	@mkdir -p $(SUBBANK_BUILD)/views
+# Each corner's Liberty is the timing model with its input checks from view_checks.py (view_model.tcl).
+$(SUBBANK_VIEWS_DIR)/llc_subbank.lef: $(SUBBANK_VIEWS_DIR)/views.stamp
 	for corner in ss tt ff; do \
-	  $(SUBBANK_ENV) VIEW_CORNER=$$corner openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/views.tcl \
-	    > $(SUBBANK_BUILD)/views/$$corner.log 2>&1 || { rm -f $@; tail -20 $(SUBBANK_BUILD)/views/$$corner.log; exit 1; }; \
+	  $(SUBBANK_ENV) VIEWS_DIR=$(SUBBANK_VIEWS_DIR) VIEW_CORNER=$$corner openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/views.tcl \
+	    > $(SUBBANK_VIEWS_DIR)/$$corner.log 2>&1 || { rm -f $@; tail -20 $(SUBBANK_VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	for mode in func capture shift; do \
-	  $(SUBBANK_ENV) VIEW_MODE=$$mode openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/mode_sdc.tcl \
-	    > $(SUBBANK_BUILD)/views/$$mode.log 2>&1 || { rm -f $@; tail -20 $(SUBBANK_BUILD)/views/$$mode.log; exit 1; }; \
+	  $(SUBBANK_ENV) VIEWS_DIR=$(SUBBANK_VIEWS_DIR) VIEW_MODE=$$mode openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/mode_sdc.tcl \
+	    > $(SUBBANK_VIEWS_DIR)/$$mode.log 2>&1 || { rm -f $@; tail -20 $(SUBBANK_VIEWS_DIR)/$$mode.log; exit 1; }; \
 	done
 
 # Early views for the top, from the partition after global route ('make slice-place SLICE_PARTITION_DIR=
@@ -174,7 +179,7 @@ subbank-eco: $(SUBBANK_BUILD)/6_2_eco.odb
 subbank-vt: $(SUBBANK_BUILD)/6_3_vt.odb
 subbank-clock-eco: $(SUBBANK_BUILD)/6_4_clock.odb
 subbank-final: $(SUBBANK_BUILD)/7_final.odb
-subbank-views: $(SUBBANK_BUILD)/views/llc_subbank.lef
+subbank-views: $(SUBBANK_VIEWS_DIR)/llc_subbank.lef
 subbank-early-views: $(SUBBANK_BUILD)/early_views/llc_subbank.lef
 
 # EARLY SIGN-OFF

@@ -39,7 +39,8 @@ SUBBANK_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(SUBBANK_VIEWS)/llc_s
 SUBBANK_MAPS := $(foreach map,pins.csv chains.tsv phases.tsv,$(SUBBANK_VIEWS)/llc_subbank_$(map))
 HANDOFF_SHIFT_ENV = ICG_LIBERTY_DIR=$(abspath $(ICG_LIBERTY))
 
-$(SUBBANK_SHIFT_LIBS): $(SUBBANK_VIEWS)/llc_subbank_shift_%.lib: scripts/handoff/subbank_views.tcl $(SUBBANK_SDC) $(SUBBANK_ODB) \
+$(SUBBANK_SHIFT_LIBS): $(SUBBANK_VIEWS)/llc_subbank_shift_%.lib: scripts/handoff/subbank_views.tcl flow/subbank/view_model.tcl \
+    flow/subbank/view_checks.py $(SUBBANK_SDC) $(SUBBANK_ODB) \
     $(abspath $(SUBBANK_VIEWS))/llc_subbank_%.spef $(ICG_LIBERTY_FILES)
 	$(HANDOFF_ENV) $(HANDOFF_SHIFT_ENV) BUILD_DIR=$(SUBBANK_BUILD) SDC_FILE=$(SUBBANK_SDC) VIEW_MODE=shift VIEW_CORNER=$* \
 	  openroad -no_init -no_splash -exit $< > $(SUBBANK_VIEWS)/shift_$*.log 2>&1 \

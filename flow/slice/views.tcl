@@ -27,9 +27,13 @@ read_spef $build/final.spef
 
 # TIMING VIEW
 # The SDC gives every input a driving cell, and write_timing_model would add the clock ports' driver (25 ps) to
-# every arc. The command is therefore a no-op in this session.
+# every arc. It also gives every output 10 fF, which the timer keeps in the wires that it reduces at the first
+# delay calculation, so that the model counted it on top of the load that the view's user gives (27 ps on the
+# partition's outputs at FF). Both commands are therefore no-ops in this session.
 proc ::sta::set_driving_cell {args} {}
 proc ::set_driving_cell {args} {}
+proc ::sta::set_load {args} {}
+proc ::set_load {args} {}
 
 set ::clock_tree_built 1
 read_mode $::env(SDC_FILE) $mode
