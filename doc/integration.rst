@@ -261,7 +261,7 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, which stands for all corners with a 10% derate in place of 5%. Timing figures on paths into or out of a macro are therefore estimates, and so is any view that contains such paths, at both levels and at all corners. The drop figures rest on the SRAMs at the specification's power and are estimates too. The kit has no layout of the SRAMs, so their cells are empty in the GDS.
 
-The top is built on the final views of the signed-off partition. Its own timing reads the partition through those views, whose one delay for each arc carries the late derate; flat timing reads the partition's final netlist and SPEF in their place and finds the fast view about 27 ps slow for hold at the partition's outputs (below).
+The top is built on the final views of the signed-off partition, and its own timing reads the partition through them; flat timing reads the partition's final netlist and SPEF in their place. The views of the top of commit aec0227 counted the partition's SDC load twice in every clock-to-output arc (27 ps at FF) and gave each input a setup and hold value without derates at zero data slew, so that the top saw its boundary up to 55 ps better than flat timing did. The views are now written as below (``runs/llc_slice_signoff.rst``, Partition views against flat timing). Through them, that top's boundary reads within 5 ps of flat timing on the partitions' inputs and for hold, and within 13 ps for setup on their outputs, whose flat setup slack is 18.2 ps or more.
 
 Not signed off
 --------------
@@ -329,4 +329,12 @@ Views
      - ``llc_subbank_phases.tsv``
      - Shift timing and shift power by phase.
 
-The capture constraints of the partition are those of func, which ``make handoff`` checks, so its func views serve capture as well. The Liberty views model a block at its boundary, and its internal paths are timed in its sign-off or flat. They are written without the driving cell of the SDC, which the timing model would otherwise add to each arc through a clock pin.
+The capture constraints of the partition are those of func, which ``make handoff`` checks, so its func views serve capture as well. The Liberty views model a block at its boundary, and its internal paths are timed in its sign-off or flat. They are written without the driving cell of the SDC, which the timing model would otherwise add to each arc through a clock pin, and without its output load, which the model would count again over the user's load.
+
+The partition's views (``flow/subbank/view_model.tcl``) are ``write_timing_model``'s model with three changes, since the model itself is timed without derates, at one clock slew, and with each input at zero slew:
+
+- Each input's setup and hold value is a table over the clock pin's transition (20 to 60 ps) and the data pin's (10 to 320 ps), found from the derated paths: late data against the early clock for setup, early data against the late clock for hold. The values carry the partition's derates and no clock uncertainty, which the user applies.
+- The clock-to-output arcs are the model's, timed at a clock slew of 50 ps at SS, 35 ps at TT and 25 ps at FF, and without derates, which the user applies to them as to any cell: the top's SDC derates every cell by 0.95 early and 1.05 late.
+- In the FF view the clock-to-output arcs follow the earliest path to each output, 6.6 to 13.1 ps before the latest, since only hold binds at FF. Setup read through the FF view is that much optimistic.
+
+The top's views have the first two fixes of the model (no driving cell, no output load) but not the input tables: their setup and hold values are the model's own, without derates and at zero data slew, and a chip that times the slice through them should time the slice's boundary flat as well.

@@ -30,3 +30,18 @@ flat-timing: $(ICG_LIBERTY_FILES)
 # Passes only if the check fails, for the expected reason, on each bad input made from the inputs above.
 flat-timing-selftest: $(ICG_LIBERTY_FILES)
 	@WORK_DIR=$(FLAT_BUILD)/selftest SDC_FILE=$(firstword $(FLAT_SDC)) scripts/flat/selftest.sh $(FLAT_INPUTS)
+
+# BOUNDARY THROUGH THE VIEWS
+# The top's boundary slacks as its flow reads them through the partition views in VIEW_BOUNDARY_VIEWS, for
+# comparison with flat timing's boundary table. The table is $(FLAT_BUILD)/view_boundary.tsv.
+VIEW_BOUNDARY_VIEWS ?= $(FLAT_PARTITION_DIR)
+VIEW_BOUNDARY_BUILD ?= $(dir $(FLAT_TOP_NETLIST))
+
+.PHONY: view-boundary
+view-boundary:
+	@mkdir -p $(FLAT_BUILD)
+	env TMPDIR=/tmp THREADS=4 LEVEL=llc_slice BUILD_DIR=$(VIEW_BOUNDARY_BUILD) PARTITION_DIR=$(VIEW_BOUNDARY_VIEWS) \
+	  SDC_FILE=$(SLICE_SDC) SCAN_SDC_FILE=$(SLICE_SCAN_SDC) VIEW_BOUNDARY_OUT=$(FLAT_BUILD)/view_boundary.tsv \
+	  openroad -no_init -no_splash -exit scripts/flat/view_boundary.tcl > $(FLAT_BUILD)/view_boundary.log 2>&1 \
+	  || { tail -20 $(FLAT_BUILD)/view_boundary.log; exit 1; }
+	@cat $(FLAT_BUILD)/view_boundary.tsv

@@ -301,10 +301,46 @@ Flat timing on the rebuilt top
 
 Shift passes in both corners and every phase crossing holds (+9.5 ps at FF at worst, within one phase). Against the earlier top (setup -52.5 ps, TNS -382.3 ps; hold -11.6 ps), setup is better and now misses only into ``u_bank_3``; hold misses only out of ``u_bank_2``:
 
-- Hold, -12.1 ps at FF, from the ``ret_data`` registers of ``u_bank_2`` into ``u_xbar.g_buffer[2]`` (``flit_0_here`` and ``flit_1_here``). The flat path launches at 380.2 ps on the partition's register and reaches the top pin after 223 ps from the partition's clock pin. The partition's FF view gives that arc (clock to ``ret_data[145]``) 250 to 256 ps, since ``write_timing_model`` writes one delay for each arc, taken with the late derate of the partition's SDC (1.05), where the flat hold check takes the early one (0.95): the view is about 27 ps slow for hold. The top's own hold repair is judged on the view and saw these paths above its margin. ``u_bank_2``'s clock pin also arrives earliest of the eight against its target at FF (-14.0 ps on the ECO's database); the other partitions' outputs hold by +1.2 ps (``u_bank_1``) to +52.7 ps.
+- Hold, -12.1 ps at FF, from the ``ret_data`` registers of ``u_bank_2`` into ``u_xbar.g_buffer[2]`` (``flit_0_here`` and ``flit_1_here``). The flat path launches at 380.2 ps on the partition's register and reaches the top pin after 223 ps from the partition's clock pin. The partition's FF view gave that arc (clock to ``ret_data[145]``) 250 to 256 ps, about 27 ps slow for hold; the cause is the view session's output load (Partition views against flat timing, below). The top's own hold repair is judged on the view and saw these paths above its margin. ``u_bank_2``'s clock pin also arrives earliest of the eight against its target at FF (-14.0 ps on the ECO's database); the other partitions' outputs hold by +1.2 ps (``u_bank_1``) to +52.7 ps.
 - Setup, -23.1 ps at SS, four endpoints, from ``u_intake.g_buffer[0].u_buffer.read_ptr`` into ``u_bank_3/u_dpath.wr_q_data``, whose input path inside the partition runs through six hold buffers (the last five alone 144 ps at SS) that the partition's own hold repair put on its input budget.
 
-Both misses sit at the partition boundary, where the top reads the partition through its views. The fix planned is a fast view written from the early delays, so that the top's hold repair sees what flat timing sees, and a scripted ECO on the routed top from flat timing's paths; neither has been run.
+Both misses sit at the partition boundary, where the top reads the partition through its views.
+
+Partition views against flat timing
+-----------------------------------
+
+``write_timing_model`` times the partition without the derates of its SDC (it sets them aside while it builds the model), at the slews of its session, gives each input one setup and one hold value found at zero data slew, and takes each clock-to-output arc from the latest path to the output. Read through such views, the top above saw its boundary up to 55 ps better for setup and 30 ps better for hold than flat timing does. Three causes were found in the view session, each measured on the partition's final database:
+
+- Output load. The partition's SDC puts 10 fF on every output, and the view session read the SPEF before the SDC. The timer keeps the loads present at its first delay calculation in each net's reduced wires, so the model, which sets port loads aside, had the 10 fF in its arrivals and added the top's load over it. Clock to ``ret_data[145]`` at FF and 5.76 fF read 263.3 ps falling; with the load taken off before the SPEF is read, 236.6 ps. ``set_load 0`` after the first delay calculation changes nothing, which is why the order matters.
+- Input checks. On ``wr_data[12]`` of ``u_bank_3`` at SS the view's setup value was -142.7 ps, where the flat path implies -88.0 ps: the six hold buffers behind the pin take 65.7 ps at the 167 ps slew that the top gives it, where the model timed them at zero slew, and late data against the early clock adds about 25 ps over the model's nominal figure.
+- Early path. Without derates, the earliest arrival at each output is 6.6 to 13.1 ps before the latest at FF, since the clock's minimum and maximum arrival at the registers differ, and the model takes the latest.
+
+The views of commit b356e20 (``flow/subbank/view_model.tcl``, ``view_checks.py``) take the load off before the SPEF is read, find each input's setup and hold again from the derated paths at clock slews of 20, 40 and 60 ps and data slews of 10 to 320 ps, and write them into the model as tables over both slews; the fast view's clock-to-output arcs take the early path. The clock slew for the model is 50 ps at SS, 35 at TT and 25 at FF, what the final top gives the partitions' pins. At a clock slew of 20 ps and a data slew of 10 ps the input values move by +40.4 ps on average for setup and +12.8 ps for hold at SS, +18.3 and +9.8 ps at FF.
+
+``make view-boundary`` reads the final top of commit aec0227 through each set of views (worst slack over SS and FF on each copy's inputs and outputs, ps), against flat timing's boundary table at SS:
+
+::
+
+  copy      side   setup                        hold
+                   old views  new views  flat   old views  new views
+  u_bank_0  in        95.3       52.0    47.0      65.4       51.5
+  u_bank_0  out       31.4       32.0    35.5      54.5       27.5
+  u_bank_1  in       187.7      152.6   147.7      76.2       60.9
+  u_bank_1  out      134.3      148.9   151.2      31.9        4.7
+  u_bank_2  in        92.2       58.0    53.1      65.4       49.1
+  u_bank_2  out       94.5      133.9   121.0      18.7       -8.5
+  u_bank_3  in        31.4      -18.1   -23.1      96.7       94.7
+  u_bank_3  out       24.6       62.9    65.3      54.1       27.3
+  u_bank_4  in       131.1      103.0    98.3      14.7        0.0
+  u_bank_4  out       10.5       16.2    18.2      83.1       56.3
+  u_bank_5  in       200.2      170.4   165.9      71.2       54.5
+  u_bank_5  out      169.0      221.1   223.7      32.8        5.8
+  u_bank_6  in        59.2       28.4    23.4      71.0       55.0
+  u_bank_6  out      113.2      165.2   152.7      33.7       16.1
+  u_bank_7  in        53.6       21.3    16.3      46.7       35.3
+  u_bank_7  out       25.9       81.8    81.9      50.0       23.2
+
+With the new views the inputs read 4.5 to 5.0 ps better for setup than flat timing, and the outputs -3.5 to +12.9 ps. At FF, where flat timing reads hold -12.1 ps out of ``u_bank_2`` and +1.2 ps out of ``u_bank_1``, the new views read -8.5 and +4.7 ps: 3.5 to 3.6 ps better. That remainder is what a boundary model leaves (the top's wire ends on the pin's lumped load, and the tables are read between their points), and the top's repair margins of 10 ps for setup and 20 ps for hold cover it. Flat timing stays the check at the boundary.
 
 The whole run
 -------------
