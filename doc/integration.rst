@@ -266,7 +266,7 @@ The top is built on the final views of the signed-off partition, and its own tim
 Not signed off
 --------------
 
-The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The slice is not. Its top, rebuilt at 650 x 408 um on the partition's final views, met every limit that its whole sign-off run had reported when these notes were written (``runs/llc_slice_signoff.rst``, Fifth sign-off run), but that run cannot pass, since two of its pending rows named misses that no longer exist; the next whole run is the one that can sign it off. This item stands open in ``signoff/pending``:
+The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The top, rebuilt at 650 x 408 um on the partition's views of that build, is signed off too (``runs/llc_slice_signoff.rst``, Sixth sign-off run), but that run reads the partition through views that were up to 55 ps optimistic at the boundary, and flat timing fails there. The top is being built again on the views written as above, and its sign-off and flat timing are still to run. This item stands open in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.
      - figure
      - run
    * - ``flat_timing``
-     - func and capture setup -23.1 ps at SS into ``u_bank_3``, hold -12.1 ps at FF out of ``u_bank_2``; shift passes and every phase crossing holds. A chip that times the slice through the partition's views sees these paths about 27 ps better for hold than they are.
+     - func and capture setup -23.1 ps at SS into ``u_bank_3``, hold -12.1 ps at FF out of ``u_bank_2``; shift passes and every phase crossing holds. Through the views of that build these paths read +31.4 ps and +18.7 ps; through the views written as above, -18.1 ps and -8.5 ps.
      - ``runs/llc_slice_signoff.rst``, Flat timing on the rebuilt top
 
 The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs. Note that in shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has its rising ``CLK`` to ``GCLK`` arc conditioned on its enables, and OpenSTA drops it once the test enable is held high, so that the registers behind a clock gate get no rising clock. Our flat timing and the partition's shift views read copies of the kit's SEQ Liberty without that condition (``make icg-liberty``), and a chip team that times shift with OpenSTA needs the same.

@@ -364,3 +364,21 @@ The whole run
   PASS  ir           2 of 2 items passed, 7441 s
 
 Its timing reports give setup +10.5 ps at SS and hold +14.7 ps at FF in func and capture, setup +694.1 ps and hold +17.6 ps at FF in shift, and slew at most 0.286 ns (``wire21812/A`` at SS). The IR analysis gives 1.33% on VDD and 1.31% on VSS. The three failing checks met their limits and failed on pending rows that the earlier top needed; the rows, and that of ``levels``, are removed from ``signoff/pending``. The routing, goals and levels checks had not reported when this record was written, and the run's verdict cannot be a pass.
+
+Sixth sign-off run: the rebuilt top signed off
+==============================================
+
+The database of the fifth run, unchanged (the flow of commit aec0227 on the signed-off partition's views of that build), with the pending rows of ``slack``, ``electrical``, ``clocks`` and ``levels`` removed. ``signoff run signoff/llc_slice.toml -j 8 --record`` took 2 h 50 min beside the view experiments above and a second build of the top (peak 21.8 GB):
+
+::
+
+  PASS  lock, size, structure, design, equiv, bench, coverage, rtl, placement, gatesim, lvs, mutants, crossings,
+        drc, grid, power, parasitics, electrical, slack, corners, macros, ir, exceptions, clocks, constrained, sdc
+  PASS  routing      6 of 6 items passed, 10190 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS llc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (``runs/signoff.csv``): setup +10.5 ps at SS and hold +14.7 ps at FF in func and capture (hold +36.4 ps at SS); shift setup +694.1 ps at SS and hold +17.6 ps at FF; slew at most 0.286 ns (``wire21812/A`` at SS); clock pin slew at most 43.7 ps at TT; port registers within 34.9 ps of their mean at SS (``u_wbchain.credit_in_reg``); IR 1.33% on VDD at ``u_bank_2`` and 1.31% on VSS at ``u_bank_5``; 53,826 placed cells, 8,523.9 um2 of cells, 1.522 m of wire, 416.1 mW in the workload (398.9 mW of it in the SRAMs, at the specification's power). ``levels`` passes on the partition's own passing run.
+
+This run reads the partition through the views of that build, whose boundary is up to 55 ps optimistic (Partition views against flat timing, above); flat timing on the same database fails at the boundary (Flat timing on the rebuilt top). The top is therefore built again on the new views, by the flow of commit 9598d39.

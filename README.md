@@ -10,21 +10,23 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 The partition is signed off: its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2 (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um).
 
-The top is not signed off. It is built at 650 x 408 um on the signed-off partition's final views by the flow of commit aec0227 and routed with no marker. Its whole sign-off run on that database (runs/llc_slice_signoff.rst, Fifth sign-off run) had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, grid, mutants, macros, placement, LVS, parasitics, corners, crossings, DRC, constrained, exceptions, sdc, power and IR (1.33% VDD, 1.31% VSS) when this status was written, with routing, goals and levels still running. Its `slack`, `electrical` and `clocks` checks met every limit (setup +10.5 ps at SS, hold +14.7 ps at FF, no pin over the slew limit, the port registers and clock pins within their bounds) but failed, because their pending rows named misses that no longer exist and the command fails a row that nothing fails under. Those rows are removed, so this run cannot give `SIGNOFF PASS`; the next whole run is the one that can sign the top off. Flat timing across the hierarchy, one of the own checks, fails at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2`, where the partition's fast view is about 27 ps slow for hold (`signoff/pending`, `flat_timing`).
+The top is signed off on the database built at 650 x 408 um by the flow of commit aec0227 on the signed-off partition's views, routed with no marker: its whole sign-off run gives `SIGNOFF PASS` with 29 checks passed (runs/llc_slice_signoff.rst, Sixth sign-off run), at setup +10.5 ps at SS and hold +14.7 ps at FF.
 
-No release has been made. A clean `make signoff` builds both levels in turn and then runs the top's sign-off: the partition takes about 3 h 40 min, the top about 4 h and its sign-off run about 1 h 45 min on this machine, longer than one working session. One attempt at aec0227 ran beside the top's sign-off run and was stopped after 36 minutes, when the machine's 47 GB ran out (both runs were killed); `make signoff` now runs the own checks after the top's run.
+Flat timing across the hierarchy, one of the own checks, fails on that database at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2` (`signoff/pending`, `flat_timing`). The sign-off run times the partition through its views, and those views were up to 55 ps optimistic at the boundary: the view session counted the partition's output load twice, and the timing model gave each input a setup and hold value without derates and at zero data slew. The views are now written to follow the derated paths at each slew (commit b356e20), and read that top's boundary within 5 ps of flat timing on the inputs and for hold (runs/llc_slice_signoff.rst, Partition views against flat timing). The top is being built again on them by the flow of commit 9598d39; that build has no sign-off run and no flat timing yet.
+
+No release has been made. A clean `make signoff SIGNOFF_ARGS=--release` of commit 9598d39 in a fresh clone was started; the partition takes about 3 h 40 min, the top about 4 h, its sign-off run 2 to 3 h and the own checks over an hour, and the run had not finished when this status was written.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml`, runs/llc_subbank_route.rst (Rebuild at 150 x 144 um) | 85623c2 |
-| core clock at SS, top | as above | setup +10.5 ps at SS, hold +14.7 ps at FF in func and capture; shift setup +694.1 ps, hold +17.6 ps at FF | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Fifth sign-off run) | aec0227 |
+| core clock at SS, top | as above | setup +10.5 ps at SS, hold +14.7 ps at FF in func and capture; shift setup +694.1 ps, hold +17.6 ps at FF; `SIGNOFF PASS` | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Sixth sign-off run) | aec0227 |
 | flat timing across the hierarchy | as above, hold across every phase crossing | **fails**: func and capture setup -23.1 ps at SS into `u_bank_3` (TNS -51.3 ps), hold -12.1 ps at FF out of `u_bank_2` (TNS -1,658.6 ps); shift passes (setup +694.1 ps, hold +38.4 ps at SS and +9.5 ps at FF) and every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the rebuilt top) | aec0227 |
 | routing | no marker | partition 0 markers, 0 opens; top 0 markers after its ECO | `signoff run` on the partition, `make slice-eco` | 85623c2, aec0227 |
-| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top within the limits in the sign-off run (its `clocks` check failed only on a stale pending row); port registers within 35.4 ps at SS and 26.2 ps at FF, midway, on the ECO's database (the flow's report) | `signoff run` on both levels; runs/llc_slice_route.rst | 85623c2, aec0227 |
+| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top 43.7 ps at most, port registers within 34.9 ps of their mean at SS | `signoff run` on both levels; runs/llc_slice_route.rst | 85623c2, aec0227 |
 | partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` | 85623c2 |
 | slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 0 pins over (worst 0.286 ns at SS, `wire21812/A`) | `signoff run` on both levels | 85623c2, aec0227 |
 | shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.612% partition, 0.734% top (phase 2, `u_bank_2`), 1.346% VDD and 1.327% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir` | aedc292 |
-| top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.33% VDD, 1.31% VSS from the bumps of `[power]`, the partitions at their own run's 49.86 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Fifth sign-off run) | aec0227 |
+| top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.33% VDD, 1.31% VSS from the bumps of `[power]`, the partitions at their own run's 49.86 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Sixth sign-off run) | aec0227 |
 | outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run`, `size` | 85623c2, aec0227 |
 | hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` | aec0227 |
 | return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` | aec0227 |
@@ -68,10 +70,11 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
 | `make scan-enable-proof` | the netlist proof behind the shift-mode false paths to the D pins of the top's scan flops |
 | `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF, on Liberty copies whose clock gates pass the rising edge with the test enable held (`make icg-liberty`); static IR drop in shift per 2 ns window at each level, and the sum of both levels' worst drops against the slice's 3% |
+| `make view-boundary` | the top's worst boundary slacks on each partition copy as read through a set of partition views (`VIEW_BOUNDARY_VIEWS`), to set against flat timing's boundary table |
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, constraints by mode, pin order, chain and phase maps) in build/handoff |
 | `make cell-kinds` | cells and area of each level's final database by kind (logic, flops, clock tree, repeaters, setup, hold and port buffers) |
 | `make model` | the Murphi protocol models (outside CI) |
 
-Each own check has a self-test target (`-selftest`) that passes only when the check fails on its bad inputs in tests/cases; `make floorplan-final-selftest` moves two of the top's port pins off the spine in a copy of its final database.
+Each own check has a self-test target (`-selftest`) that passes only when the check fails on its bad inputs in tests/cases; `make floorplan-final-selftest` moves two of the top's port pins off the spine in a copy of its final database. `make view-checks-selftest` (in CI) holds the script that writes the partition views' input checks to stop on each bad table.
 
 The test command is `bash .ci/run`.
