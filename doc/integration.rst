@@ -266,7 +266,7 @@ The top is built on the final views of the signed-off partition, and its own tim
 Not signed off
 --------------
 
-The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The top, rebuilt at 650 x 408 um on the partition's views of that build, is signed off too (``runs/llc_slice_signoff.rst``, Sixth sign-off run), but that run reads the partition through views that were up to 55 ps optimistic at the boundary, and flat timing fails there. The top is being built again on the views written as above, and its sign-off and flat timing are still to run. This item stands open in ``signoff/pending``:
+The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The top, rebuilt at 650 x 408 um on the partition's views of that build, is signed off too (``runs/llc_slice_signoff.rst``, Sixth sign-off run), but that run reads the partition through views that were up to 55 ps optimistic at the boundary, and flat timing fails there. The top built again on the views written as above passes flat timing in every mode (setup +9.8 ps at SS, hold +7.1 ps at FF; ``runs/llc_slice_signoff.rst``, Flat timing on the top rebuilt on the new views), and its sign-off run is still to come. This item stands open in ``signoff/pending`` until then:
 
 .. list-table::
    :header-rows: 1

@@ -528,3 +528,24 @@ The detailed router's passes left 13,862, 1,885, 1,098, 22, 1, 1 and 0 markers. 
   9c_vt: setup wns by corner (ps) ss 10.5, ff 250.6, tns 0.0, hold wns ss 17.7, ff 11.2
 
 No pin is over the slew limit on that reading. The top then holds 53,748 cells (20,171 buffers) and 10,645 flops, with 2.3% SLVT.
+
+Rebuild on the partition views of commit b356e20
+================================================
+
+The partition's views now take the output load off before the SPEF is read, carry each input's setup and hold from the derated paths as tables over clock and data slew, and give the fast view the early clock-to-output (``llc_slice_signoff.rst``, Partition views against flat timing). Every stage of the top reads them, so the whole top was built again by the flow of commit 9598d39 (``make slice-gds`` with ``SLICE_BUILD=build/llc_slice_next SLICE_PARTITION_DIR=build/llc_subbank/views_next``, 12 threads, beside the sixth sign-off run and a release build at lower priority). Synthesis gave the same 36,179 cells. The flow's readings, each on its own stage's parasitics:
+
+::
+
+  stage            setup SS (ps)  old views   hold SS / FF (ps)  old views
+  global place          +1.7        +0.1        28.5 / -70.9     28.5 / -25.0
+  detail place          -0.9        +3.1        29.2 / -70.6     29.0 / -24.7
+  clock tree            +0.2        +0.2        20.0 / 20.0      20.1 / 20.0
+  global route           0.0       +19.8        21.4 / 17.5      27.5 / 18.3
+  ECO (before)         -47.7       -55.1         8.9 / -3.0     -16.6 / -15.2
+  ECO (after)           -1.4       -30.3        14.2 / 10.7      17.7 / 11.2
+  threshold voltage    +11.2       +10.5        14.2 / 10.7      17.7 / 11.2
+  final                +11.2       +10.5        14.2 / 10.7      17.7 / 11.2
+
+Before the tree, hold at FF reads 46 ps worse, the partitions' outputs now being read with their early path and without the doubled load; the tree's and global route's hold repair take it to their 20 ps margin. Global route holds 54,165 cells (20,590 buffers), 1,573 more than on the old views. The ECO's repair inserted 571 buffers for 485 slew violations, resized 20 cells and inserted 57 hold buffers; its new route of all 60,043 nets left 14,679, 2,032, 1,193, 48, 4, 4 and 0 markers. The threshold-voltage stage then changed 3 cells (all 61,548 routed nets keep their wires). The final top holds 55,670 cells (22,095 buffers) and 10,645 flops.
+
+Run times (min): power grid 7.9, global placement 11.4, clock tree 16.3, global route 10.8, detailed route 85.3, ECO 140.6, threshold voltage 5.8, final 19.8, GDS 0.9; the detailed routes ran about a third slower than on the earlier build, with the release build on the spare cores.

@@ -98,4 +98,13 @@ The top of ``llc_slice_route.rst`` (Rebuild at 650 x 408 um on the partition's f
      - 0
      - 107.5, 4.4, 17.5
 
-Records: ``llc_slice_route.rst`` (Second ECO: scan enable slew and setup by threshold voltage; Scan enable slew in the ECO, and setup by threshold voltage) and ``llc_slice_signoff.rst`` (Fifth sign-off run).
+   * - 8
+     - whole top, ECO, threshold voltage, final
+     - the partition views of commit b356e20 (flow of 9598d39)
+     - -1.4, then +11.2
+     - -1.4, then 0
+     - +14.2 / +10.7
+     - not read
+     - 140.6, 5.8, 19.8
+
+Records: ``llc_slice_route.rst`` (Second ECO: scan enable slew and setup by threshold voltage; Scan enable slew in the ECO, and setup by threshold voltage; Rebuild on the partition views of commit b356e20) and ``llc_slice_signoff.rst`` (Fifth and sixth sign-off runs).

@@ -382,3 +382,35 @@ The database of the fifth run, unchanged (the flow of commit aec0227 on the sign
 Its figures (``runs/signoff.csv``): setup +10.5 ps at SS and hold +14.7 ps at FF in func and capture (hold +36.4 ps at SS); shift setup +694.1 ps at SS and hold +17.6 ps at FF; slew at most 0.286 ns (``wire21812/A`` at SS); clock pin slew at most 43.7 ps at TT; port registers within 34.9 ps of their mean at SS (``u_wbchain.credit_in_reg``); IR 1.33% on VDD at ``u_bank_2`` and 1.31% on VSS at ``u_bank_5``; 53,826 placed cells, 8,523.9 um2 of cells, 1.522 m of wire, 416.1 mW in the workload (398.9 mW of it in the SRAMs, at the specification's power). ``levels`` passes on the partition's own passing run.
 
 This run reads the partition through the views of that build, whose boundary is up to 55 ps optimistic (Partition views against flat timing, above); flat timing on the same database fails at the boundary (Flat timing on the rebuilt top). The top is therefore built again on the new views, by the flow of commit 9598d39.
+
+Flat timing on the top rebuilt on the new views
+===============================================
+
+The top of ``llc_slice_route.rst`` (Rebuild on the partition views of commit b356e20), built by the flow of commit 9598d39; its flow reads setup +11.2 ps at SS and hold +14.2 ps at SS and +10.7 ps at FF. ``make flat-timing FLAT_JOBS=2 FLAT_THREADS=2`` with ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_PARTITION_DIR`` set to that build and its views, the partition's final netlist and SPEF in all eight places:
+
+::
+
+  func    ss    setup WNS      9.8 TNS        0.0  hold WNS     38.4 TNS        0.0  boundary hold     51.0  unannotated    0    704 s  PASS
+  func    ff    setup WNS        - TNS          -  hold WNS      7.1 TNS        0.0  boundary hold      7.1  unannotated    0    588 s  PASS
+  capture ss    setup WNS      9.8 TNS        0.0  hold WNS     38.4 TNS        0.0  boundary hold     51.0  unannotated    0    624 s  PASS
+  capture ff    setup WNS        - TNS          -  hold WNS      7.1 TNS        0.0  boundary hold      7.1  unannotated    0    546 s  PASS
+  shift   ss    setup WNS    710.1 TNS        0.0  hold WNS     38.4 TNS        0.0  boundary hold    127.6  unannotated    0    925 s  PASS
+  shift   ff    setup WNS        - TNS          -  hold WNS      9.5 TNS        0.0  boundary hold     34.1  unannotated    0    836 s  PASS
+
+  FLAT TIMING PASS: 6 runs, no negative slack, every net annotated
+
+Setup into ``u_bank_3``, -23.1 ps on the top of aec0227, is now +9.8 ps, the worst setup of the design; hold out of ``u_bank_2``, -12.1 ps at FF, is +15.9 ps, and the worst hold at FF is +7.1 ps out of ``u_bank_5``. Against the flow's own figures on the same database, flat timing reads setup 1.4 ps and hold at FF 3.6 ps worse, inside the 5 ps that the new views were measured to stray. Boundary slacks by copy (ps):
+
+::
+
+  copy      setup in  setup out  hold in SS  hold out SS  hold in FF  hold out FF
+  u_bank_0      33.5       64.3       140.7         51.0        69.6         10.8
+  u_bank_1      98.7      121.3       149.6         88.7        65.8         18.7
+  u_bank_2      75.9      109.6        89.4        111.1        49.1         15.9
+  u_bank_3       9.8       57.5       189.5         68.3        83.8         22.5
+  u_bank_4      81.1       14.0       153.5         92.7        48.2         44.8
+  u_bank_5     137.0      216.8       136.0         78.1        71.1          7.1
+  u_bank_6     108.9      123.0       122.8         84.4        63.5         12.1
+  u_bank_7      41.6       53.5       113.9         87.6        33.3         43.0
+
+Shift passes in both corners (setup +710.1 ps at SS, hold +38.4 ps at SS and +9.5 ps at FF), and every phase crossing holds, at +9.5 ps at FF at worst, within one phase. This database has no sign-off run yet.

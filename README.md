@@ -12,15 +12,18 @@ The partition is signed off: its whole sign-off run gives `SIGNOFF PASS` at comm
 
 The top is signed off on the database built at 650 x 408 um by the flow of commit aec0227 on the signed-off partition's views, routed with no marker: its whole sign-off run gives `SIGNOFF PASS` with 29 checks passed (runs/llc_slice_signoff.rst, Sixth sign-off run), at setup +10.5 ps at SS and hold +14.7 ps at FF.
 
-Flat timing across the hierarchy, one of the own checks, fails on that database at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2` (`signoff/pending`, `flat_timing`). The sign-off run times the partition through its views, and those views were up to 55 ps optimistic at the boundary: the view session counted the partition's output load twice, and the timing model gave each input a setup and hold value without derates and at zero data slew. The views are now written to follow the derated paths at each slew (commit b356e20), and read that top's boundary within 5 ps of flat timing on the inputs and for hold (runs/llc_slice_signoff.rst, Partition views against flat timing). The top is being built again on them by the flow of commit 9598d39; that build has no sign-off run and no flat timing yet.
+Flat timing across the hierarchy, one of the own checks, fails on that database at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2` (`signoff/pending`, `flat_timing`). The sign-off run times the partition through its views, and those views were up to 55 ps optimistic at the boundary: the view session counted the partition's output load twice, and the timing model gave each input a setup and hold value without derates and at zero data slew. The views are now written to follow the derated paths at each slew (commit b356e20), and read that top's boundary within 5 ps of flat timing on the inputs and for hold (runs/llc_slice_signoff.rst, Partition views against flat timing).
 
-No release has been made. A clean `make signoff SIGNOFF_ARGS=--release` of commit 9598d39 in a fresh clone was started; the partition takes about 3 h 40 min, the top about 4 h, its sign-off run 2 to 3 h and the own checks over an hour, and the run had not finished when this status was written.
+The top built again on those views by the flow of commit 9598d39 (runs/llc_slice_route.rst, Rebuild on the partition views of commit b356e20) passes flat timing in every mode: setup +9.8 ps at SS and hold +7.1 ps at FF in func and capture, shift and every phase crossing holding, every partition boundary positive (runs/llc_slice_signoff.rst, Flat timing on the top rebuilt on the new views). Its own flow reads setup +11.2 ps at SS and hold +10.7 ps at FF. It has no sign-off run yet, so the signed-off database is still the earlier one.
+
+No release has been made. A clean `make signoff SIGNOFF_ARGS=--release` of commit 9598d39 in a fresh clone was started; the partition takes about 3 h 40 min, the top about 4 h, its sign-off run 2 to 3 h and the own checks over an hour, and the run had reached the partition's ECO when this status was written. Its partition does not repeat the signed-off one bit for bit: the same commit gave another placed database, one clock latency 0.01 ps apart after the tree, three pairs of neighbouring flops swapped in the chain order of 6,456 after the scan reorder, and global-route setup +24.81 ps against +25.26 ps. The cause is not found, so the release's figures are its own run's.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml`, runs/llc_subbank_route.rst (Rebuild at 150 x 144 um) | 85623c2 |
 | core clock at SS, top | as above | setup +10.5 ps at SS, hold +14.7 ps at FF in func and capture; shift setup +694.1 ps, hold +17.6 ps at FF; `SIGNOFF PASS` | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Sixth sign-off run) | aec0227 |
 | flat timing across the hierarchy | as above, hold across every phase crossing | **fails**: func and capture setup -23.1 ps at SS into `u_bank_3` (TNS -51.3 ps), hold -12.1 ps at FF out of `u_bank_2` (TNS -1,658.6 ps); shift passes (setup +694.1 ps, hold +38.4 ps at SS and +9.5 ps at FF) and every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the rebuilt top) | aec0227 |
+| flat timing, top rebuilt on the new partition views | as above | passes in all six runs: func and capture setup +9.8 ps at SS (into `u_bank_3`), hold +7.1 ps at FF (out of `u_bank_5`); shift setup +710.1 ps, hold +9.5 ps at FF; every phase crossing holds; this top has no sign-off run yet | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the top rebuilt on the new views) | 9598d39 |
 | routing | no marker | partition 0 markers, 0 opens; top 0 markers after its ECO | `signoff run` on the partition, `make slice-eco` | 85623c2, aec0227 |
 | clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top 43.7 ps at most, port registers within 34.9 ps of their mean at SS | `signoff run` on both levels; runs/llc_slice_route.rst | 85623c2, aec0227 |
 | partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` | 85623c2 |
