@@ -39,7 +39,7 @@ $(SUBBANK_BUILD)/4_scan.stamp: $(SUBBANK_BUILD)/3_place.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/scan.tcl flow/common/scan_stitch.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_BUILD)/5_cts.stamp: $(SUBBANK_BUILD)/4_scan.odb FORCE
-	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/cts.tcl $(SUBBANK_FLOW)/scan_reorder.tcl $(SUBBANK_FLOW)/band.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
+	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/cts.tcl $(SUBBANK_FLOW)/clock_leaves.tcl $(SUBBANK_FLOW)/scan_reorder.tcl $(SUBBANK_FLOW)/band.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_BUILD)/6_1_groute.stamp: $(SUBBANK_BUILD)/5_cts.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/global_route.tcl $(SUBBANK_FLOW)/band.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
@@ -54,7 +54,7 @@ $(SUBBANK_BUILD)/6_3_vt.stamp: $(SUBBANK_BUILD)/6_2_eco.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/vt.tcl $(SUBBANK_FLOW)/vt_apply.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_BUILD)/6_4_clock.stamp: $(SUBBANK_BUILD)/6_3_vt.odb FORCE
-	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/clock_eco.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
+	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/clock_eco.tcl $(SUBBANK_FLOW)/clock_leaves.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_BUILD)/7_final.stamp: $(SUBBANK_BUILD)/6_4_clock.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/final.tcl flow/common/stream.py $(SUBBANK_COMMON) $(SUBBANK_SDC)

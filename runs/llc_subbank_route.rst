@@ -432,3 +432,25 @@ The run took 31 minutes and gave ``SIGNOFF PASS llc_subbank: 28 passed; not appl
 Own checks on the final database: ``scripts/check_floorplan.tcl`` passes every target (SLVT 6.4% of logic cells, utilization 56.8% of the 20,950 um2 core, 986 pins on M5 at the south edge, chains of 4 x 1,614 bits with no spread), ``make scan-sim-subbank`` gives ``SCAN SHIFT PASS llc_subbank: chains of 1614, 1614, 1614, 1614 bits, 3356 shifts, order as in the map`` and ``make xcheck-subbank`` gives ``X CHECK PASS llc_subbank: control outputs known for 160 cycles after reset``. ``make shift-ir SHIFT_IR_LEVELS=llc_subbank`` gives 0.612% against 0.8% (the partition's own first window, at ``clkbuf_1_0__f_u_dpath.g_buffer[3].g_half[1].u_gate.gated_clk``, with the shift activity simulated in the current top around the rebuilt partition's netlist), the same before and after the clock pin ECO. ``make cell-kinds`` counts 36,542 cells (21,963 logic cells, 6,456 flops, 32 clock gates, 1,000 clock buffers, 4,396 repeaters, 125 setup, 2,559 hold and 11 port buffers), against 2,009 clock buffers and 3,498 hold buffers in the first rebuild.
 
 The partition's figures through its macros rest on the fakerams' typical-only views, and its IR and power figures on the specification's macro power, so they are estimates.
+
+Trunk registers and the clock pin ECO
+=====================================
+
+A second build of the same flow (commit 9598d39, in a clean checkout) gave a partition whose own final stage reads hold -27.2 ps at FF (TNS -125.6 ps), and whose sign-off run fails ``slack`` on hold in every mode (7 of 13,754 endpoints at FF, -0.1256 ns in all), all on scan links such as ``u_dpath.g_buffer[1].g_half[1].half_q[51]_reg/QN`` to ``u_dpath.g_buffer[0].g_half[0].half_q[76]_reg/SI``. The signed-off build reads +9.5 ps there.
+
+The cause, read from the launch clock path on the database before and after the clock pin ECO (``report_checks -path_delay min -format full_clock_expanded`` at FF, the stage's own SPEF):
+
+- In both builds the tree builder hung one register straight on a trunk net beside its 11 leaf buffers, in two halves of the write buffer (``half_q[106]_reg`` in ``g_buffer[1].g_half[1]`` and ``half_q[15]_reg`` in ``g_buffer[0].g_half[0]``). The trunk's wire out to it loads the net: in the second build the slew at the input of ``clkbuf_leaf_3`` of ``g_buffer[1].g_half[1]`` was 191.1 ps, its wire delay 57.8 ps, and its registers were clocked at 250.6 ps.
+- The ECO stage repaired hold on that late launch. The clock pin ECO, after it, moved ``half_q[106]_reg`` (112.4 ps of clock pin slew at TT, against 72.2 ps in the signed-off build) to the nearest leaf, and the trunk ran fast again: the same registers were clocked at 191.7 ps, 59 ps earlier, and hold at TT went from +20.3 to -14.9 ps. The stage had no hold check and passed.
+
+Fix (``flow/subbank/clock_leaves.tcl``):
+
+- The clock tree stage moves every register that hangs on a trunk to the nearest leaf buffer on the same net, right after the tree is built, before scan ordering and repair. On the stitched database of the signed-off build it moved the same two registers (10.9 and 13.5 um) and read setup +15.9 ps and hold +9.7 ps after its repair, against +18.5 and +9.7 ps before.
+- The clock pin ECO keeps its moves for any pin still over 55 ps, and now stops when hold at TT is negative after it.
+
+Both partition builds so far were made before this fix; the signed-off partition stands as built.
+
+Run-to-run differences
+----------------------
+
+The two builds of commit 9598d39 differ from the floorplan on. Written out as DEF, the two floorplans differ only in the order of the members of the group ``boundary_registers``: ``floorplan.tcl`` sorted them with ``lsort -unique`` on object handles, whose text follows memory addresses. Two floorplan runs on the same netlist gave two orders. Global placement is repeatable: from the same floorplan at its four threads it wrote a database byte for byte equal to the signed-off build's. The members now join in the order of their names, and two floorplan runs give equal databases. The top's clock stage placed its cluster of clock cells in the same kind of order (``flow/slice/clock_tree.tcl``), and now places them by name.

@@ -139,8 +139,14 @@ foreach inst [$block getInsts] {
 foreach iterm [[[$block findBTerm test_clk] getNet] getITerms] {
   lappend clock_cells [$iterm getInst]
 }
+# The cells take their places in the order of their names: sorted as object handles, which follow memory
+# addresses, the order changed from run to run.
+set cluster [dict create]
+foreach inst $clock_cells {
+  dict set cluster [$inst getName] $inst
+}
 set index 0
-foreach inst [lsort -unique $clock_cells] {
+foreach inst [lmap name [lsort [dict keys $cluster]] {dict get $cluster $name}] {
   if {$inst in $muxes} {
     $inst swapMaster [master $CLOCK_MUX_MASTER]
   }

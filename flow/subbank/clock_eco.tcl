@@ -60,35 +60,10 @@ proc report_clock_eco {name} {
 read_route_parasitics
 report_clock_eco before
 
-# LEAF BUFFERS OF A NET
-# A leaf buffer is a buffer on the net whose own output reaches register clock pins.
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc nearest_leaf {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
-  set best {}
-  set best_distance {}
-  foreach load [[$iterm getNet] getITerms] {
-    set inst [$load getInst]
-    if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || ![drives_registers $output]} continue
-    lassign [$inst getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $output
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
+# LEAF BUFFERS
+# drives_registers, nearest_leaf and move_to_leaf (clock_leaves.tcl). The clock tree stage already moves every
+# register off the trunks, so this stage normally finds nothing to move.
+source [file dirname [info script]]/clock_leaves.tcl
 
 # MOVES
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -98,17 +73,7 @@ global_route -start_incremental
 
 set moves 0
 foreach pin [clock_pins_over $CLOCK_SLEW_LIMIT] {
-  set name [get_full_name $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  set old [$iterm getNet]
-  lassign [nearest_leaf $iterm] leaf distance
-  if {$leaf eq {}} {
-    error "clock_eco: [$old getName] has no leaf buffer for $name"
-  }
-  $iterm disconnect
-  $iterm connect $leaf
-  puts [format "clock_eco: %s moved from %s to %s, %.1f um away" $name [$old getName] [$leaf getName] \
-    [ord::dbu_to_microns $distance]]
+  move_to_leaf [sta::sta_to_db_pin $pin] clock_eco
   incr moves
 }
 puts "clock_eco: $moves clock pins moved"
@@ -131,6 +96,10 @@ write_db $build/6_4_clock.odb
 # REPORTS
 read_route_parasitics
 report_clock_eco after
+# Moving a pin changes the arrivals behind its trunk after hold was repaired, so the stage stops on a hold miss.
+if {$moves && [worst tt min] < 0} {
+  error [format "clock_eco: hold %.1f ps at TT after %d clock pins moved" [worst tt min] $moves]
+}
 set over [clock_pins_over 60.0]
 if {[llength $over]} {
   error "clock_eco: [llength $over] clock pins still over 60 ps at TT, [get_full_name [lindex $over 0]] among them"

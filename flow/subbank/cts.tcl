@@ -34,6 +34,21 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R B
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 24
 repair_clock_nets
 
+# REGISTERS ON TRUNKS
+# The tree builder hangs a register now and then straight on a trunk net beside its leaf buffers: one in each of two
+# halves of the write buffer, in every build so far. The trunk's wire out to it slows the slew at its leaf buffers'
+# inputs (145 to 191 ps at FF), and its clock pin broke the slew limit after routing. The clock pin ECO used to move
+# it to a leaf after hold was repaired; the trunk then ran fast again and its leaves' registers were clocked up to
+# 59 ps earlier, which left hold at -27.2 ps at FF in one build (runs/llc_subbank_route.rst, Trunk registers and
+# the clock pin ECO). Each such register moves here to the nearest leaf buffer on its net, so that scan ordering
+# and every repair see the tree as it stays.
+source [file dirname [info script]]/clock_leaves.tcl
+set trunk_pins [trunk_register_pins $block]
+foreach iterm $trunk_pins {
+  move_to_leaf $iterm "clock tree"
+}
+puts "clock tree: [llength $trunk_pins] registers moved off trunk nets"
+
 # LEAF BUFFERS
 # A leaf buffer drives flop clock pins and is reached from clk through buffers alone, so no clock gate stands above it.
 # The tree's dummy loads are buffers with no output net.

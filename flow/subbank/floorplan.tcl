@@ -196,10 +196,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach inst [lsort -unique $members] {
-  $group addInst $inst
+# The members join in the order of their names. Sorted as object handles, whose text follows memory addresses, the
+# group's order changed from run to run, and global placement with it.
+set band_members [dict create]
+foreach inst $members {
+  dict set band_members [$inst getName] $inst
 }
-puts "boundary band: [llength [lsort -unique $members]] instances"
+foreach name [lsort [dict keys $band_members]] {
+  $group addInst [dict get $band_members $name]
+}
+puts "boundary band: [dict size $band_members] instances"
 
 write_db $build/2_floorplan.odb
 report_cell_mix $build/2_floorplan.cells.txt
