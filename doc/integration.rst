@@ -222,7 +222,7 @@ The chain maps are traced on the hand-off netlists and checked against the chain
      - run
    * - slice chain lengths
      - 15,566, 15,620, 15,571 and 15,519 bits
-     - ``runs/llc_slice_signoff.rst``, third sign-off run (``make scan-sim-slice``)
+     - ``runs/llc_slice_signoff.rst``, Own checks on the top rebuilt on the new views (``make scan-sim-slice``)
    * - partition chain lengths
      - 4 x 1,614 bits
      - ``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um (``make scan-sim-subbank``)
@@ -246,13 +246,13 @@ The analysis of the top draws the current of each partition at its M6 pin straps
      - 0.48% VDD, 0.52% VSS
      - ``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um
    * - func, slice
-     - 419.9 mW, of which 404.1 mW in the eight partitions and 15.8 mW in the spine
-     - 1.43% VDD, 1.48% VSS
-     - ``runs/llc_slice_signoff.rst``, fourth sign-off run
+     - 416.2 mW on the workload, of which 398.9 mW in the SRAMs
+     - 1.33% VDD, 1.31% VSS (the partitions at their own run's 49.86 mW)
+     - ``runs/llc_slice_signoff.rst``, Seventh sign-off run
    * - shift, each 2 ns window
      - 1.25 times the window's power in the shift simulation
-     - 0.612% partition, 0.879% top (the top with the first partition)
-     - ``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um, and ``runs/llc_slice_signoff.rst``, third sign-off run (``make shift-ir``)
+     - 0.612% partition, 0.777% top; 1.389% VDD and 1.376% VSS added
+     - ``runs/llc_slice_signoff.rst``, Own checks on the top rebuilt on the new views (``make shift-ir``)
 
 The SRAMs count at the specification's power in both analyses: 3.0 mW for a ``fakeram_256x128`` and 0.8 mW for a ``fakeram7_64x28`` or ``fakeram7_64x21`` at one access a clock, and 0.1 mW idle (``[power]`` in ``signoff/llc_subbank.toml``). In func they count on top of the clock energy of their Liberty views, which overstates the partition's drop. ``runs/llc_slice_power.rst`` gives the trial grids behind the top's figure.
 
@@ -261,22 +261,12 @@ Estimates
 
 The SRAM macros have a typical Liberty view only, which stands for all corners with a 10% derate in place of 5%. Timing figures on paths into or out of a macro are therefore estimates, and so is any view that contains such paths, at both levels and at all corners. The drop figures rest on the SRAMs at the specification's power and are estimates too. The kit has no layout of the SRAMs, so their cells are empty in the GDS.
 
-The top is built on the final views of the signed-off partition, and its own timing reads the partition through them; flat timing reads the partition's final netlist and SPEF in their place. The views of the top of commit aec0227 counted the partition's SDC load twice in every clock-to-output arc (27 ps at FF) and gave each input a setup and hold value without derates at zero data slew, so that the top saw its boundary up to 55 ps better than flat timing did. The views are now written as below (``runs/llc_slice_signoff.rst``, Partition views against flat timing). Through them, that top's boundary reads within 5 ps of flat timing on the partitions' inputs and for hold, and within 13 ps for setup on their outputs, whose flat setup slack is 18.2 ps or more.
+The top is built on the final views of the signed-off partition, and its own timing reads the partition through them; flat timing reads the partition's final netlist and SPEF in their place. The views of an earlier top (commit aec0227) counted the partition's SDC load twice in every clock-to-output arc (27 ps at FF) and gave each input a setup and hold value without derates at zero data slew, so that the top saw its boundary up to 55 ps better than flat timing did. The views are now written as below (``runs/llc_slice_signoff.rst``, Partition views against flat timing). Through them, that top's boundary reads within 5 ps of flat timing on the partitions' inputs and for hold, and within 13 ps for setup on their outputs, whose flat setup slack is 18.2 ps or more.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The top, rebuilt at 650 x 408 um on the partition's views of that build, is signed off too (``runs/llc_slice_signoff.rst``, Sixth sign-off run), but that run reads the partition through views that were up to 55 ps optimistic at the boundary, and flat timing fails there. The top built again on the views written as above passes flat timing in every mode (setup +9.8 ps at SS, hold +7.1 ps at FF; ``runs/llc_slice_signoff.rst``, Flat timing on the top rebuilt on the new views), and its sign-off run is still to come. This item stands open in ``signoff/pending`` until then:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - run
-   * - ``flat_timing``
-     - func and capture setup -23.1 ps at SS into ``u_bank_3``, hold -12.1 ps at FF out of ``u_bank_2``; shift passes and every phase crossing holds. Through the views of that build these paths read +31.4 ps and +18.7 ps; through the views written as above, -18.1 ps and -8.5 ps.
-     - ``runs/llc_slice_signoff.rst``, Flat timing on the rebuilt top
+The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The top, built at 650 x 408 um on the partition views written as above, is signed off too (``runs/llc_slice_signoff.rst``, Seventh sign-off run: setup +11.2 ps at SS, hold +7.0 ps at SS and +9.0 ps at FF), and flat timing passes on it in every mode (setup +9.8 ps at SS, hold +7.1 ps at FF; Flat timing on the top rebuilt on the new views). No item stands open in ``signoff/pending``. The figures through the SRAMs remain estimates (Estimates, above), and no release run has yet passed at both levels (``runs/release.rst``).
 
 The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs. Note that in shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has its rising ``CLK`` to ``GCLK`` arc conditioned on its enables, and OpenSTA drops it once the test enable is held high, so that the registers behind a clock gate get no rising clock. Our flat timing and the partition's shift views read copies of the kit's SEQ Liberty without that condition (``make icg-liberty``), and a chip team that times shift with OpenSTA needs the same.
 

@@ -107,4 +107,4 @@ The top of ``llc_slice_route.rst`` (Rebuild at 650 x 408 um on the partition's f
      - not read
      - 140.6, 5.8, 19.8
 
-Records: ``llc_slice_route.rst`` (Second ECO: scan enable slew and setup by threshold voltage; Scan enable slew in the ECO, and setup by threshold voltage; Rebuild on the partition views of commit b356e20) and ``llc_slice_signoff.rst`` (Fifth and sixth sign-off runs).
+Records: ``llc_slice_route.rst`` (Second ECO: scan enable slew and setup by threshold voltage; Scan enable slew in the ECO, and setup by threshold voltage; Rebuild on the partition views of commit b356e20) and ``llc_slice_signoff.rst`` (Fifth and sixth sign-off runs; Seventh sign-off run, on the database of row 8, which is the signed-off top).

@@ -413,4 +413,42 @@ Setup into ``u_bank_3``, -23.1 ps on the top of aec0227, is now +9.8 ps, the wor
   u_bank_6     108.9      123.0       122.8         84.4        63.5         12.1
   u_bank_7      41.6       53.5       113.9         87.6        33.3         43.0
 
-Shift passes in both corners (setup +710.1 ps at SS, hold +38.4 ps at SS and +9.5 ps at FF), and every phase crossing holds, at +9.5 ps at FF at worst, within one phase. This database has no sign-off run yet.
+Shift passes in both corners (setup +710.1 ps at SS, hold +38.4 ps at SS and +9.5 ps at FF), and every phase crossing holds, at +9.5 ps at FF at worst, within one phase.
+
+Own checks on the top rebuilt on the new views
+----------------------------------------------
+
+Each with ``SLICE_BUILD=build/llc_slice_next SLICE_PARTITION_DIR=build/llc_subbank/views_next`` (the scan targets with ``SCAN_SLICE_ODB`` and ``SCAN_SLICE_MAP`` on that build's ``final.odb`` and ``scan_chains.tsv``, ``SCAN_SUBBANK_ODB`` on the partition's ``7_final.odb``), at four threads, beside the seventh sign-off run:
+
+- ``make floorplan-final``: 8 partition and 12 top checks pass; SLVT 736 of 55,748 logic cells (1.3%), widest channel 10.03 um, 735 mesh pins on the west edge and 621 memory pins on the east edge within the spine, chains of 2,654, 2,708, 2,659 and 2,607 flops (3.7%). ``make floorplan-final-selftest`` passes (the pin checks fail on two pins moved off the spine).
+- ``make scan-sim-slice``: ``SCAN SHIFT PASS llc_slice: chains of 15566, 15620, 15571, 15519 bits, 31368 shifts, 13 clock probes in turn, order as in the map`` (634 s). ``make scan-sim-selftest`` passes (a broken link, a short map and open phase gates each fail it).
+- ``make xcheck-slice``: ``X CHECK PASS llc_slice: control outputs known for 200 cycles after reset, both ready high``.
+- ``make shift-ir SHIFT_IR_SLICE_ODB=build/llc_slice_next/final.odb`` (60 min): the partition 0.612% VDD and 0.606% VSS (window 0), the top 0.777% VDD and 0.770% VSS (window 3, at ``hold41392`` on the spine's south edge), the two added 1.389% VDD and 1.376% VSS against 3% (estimates, the SRAMs at the specification's power). ``make shift-ir-selftest`` passes.
+- ``make cell-kinds``: 55,756 cells without taps and fill: 22,769 logic cells, 10,678 flops and latches, 185 clock gates, 2,526 clock tree cells, 12,551 repeaters, 95 setup, 6,073 hold and 785 port buffers, 78 ties, 8 partitions and 8 clock-cluster cells.
+
+Seventh sign-off run: the top rebuilt on the new views
+======================================================
+
+The top of ``llc_slice_route.rst`` (Rebuild on the partition views of commit b356e20), built by the flow of commit 9598d39, with the partition views of that commit from the signed-off partition's database. ``signoff run signoff/llc_slice.toml -D build=build/llc_slice_next -D partition=build/llc_subbank/views_next -j 8 --record`` took 2 h 46 min, beside the own checks above and a release build at lower priority (an earlier start of the same run was stopped after 2 h 10 min, with every check to ``corners`` passed, when that release build was stopped):
+
+::
+
+  PASS  lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, lvs, mutants, crossings, grid,
+        power, placement, drc, parasitics, electrical, slack, corners, macros
+  PASS  ir           2 of 2 items passed, 7233 s
+  PASS  exceptions, clocks, constrained, sdc
+  PASS  routing      6 of 6 items passed, 9989 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS llc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (``runs/signoff.csv``):
+
+- setup +11.2 ps at SS in func and capture (``u_bank_4/wb_data[21]`` to ``mem_wb_data[21]_reg/D``); hold +7.0 ps at SS, +11.1 ps at TT and +9.0 ps at FF, all on mesh write-data inputs into the intake buffer (``mesh_wdat_data[29]`` to ``u_intake.g_buffer[0].u_buffer.push_data[29]_reg/D`` at SS);
+- shift setup +614.6 ps at SS, hold +18.8 ps at FF;
+- slew at most 0.302 ns (``u_intake.g_buffer[1].u_buffer.g_entry[2].entry[18]_reg/SE`` at FF), capacitance at most 14.17 fF;
+- clock pin slew at most 37.7 ps at TT; port registers within 36.1 ps of their mean at SS (``u_snoop.credit_in_reg``, against 62.5 ps);
+- IR 1.33% on VDD at ``u_bank_2`` and 1.31% on VSS at ``u_bank_5`` (estimates, the SRAMs at the specification's power);
+- 55,748 placed cells, 8,677.4 um2 of cells, 1.542 m of wire, 0 routing violations, 416.2 mW in the workload (398.9 mW of it in the SRAMs).
+
+Against the sixth run, on the top of aec0227, setup is 0.7 ps better and hold at FF 5.7 ps worse (+14.7 ps then); flat timing, which failed on that top by -23.1 ps of setup and -12.1 ps of hold, passes on this one (Flat timing on the top rebuilt on the new views). This database is the signed-off top; ``build/llc_slice_next`` became ``build/llc_slice`` and the partition views of b356e20 ``build/llc_subbank/views`` after the run, and the ``flat_timing`` row left ``signoff/pending``.

@@ -2,19 +2,19 @@ name,figure,value
 llc_slice,bench_accept_cycles_for_16,16
 llc_slice,bench_hit_latency_cycles,7
 llc_slice,bench_return_gbps,25.6
-llc_slice,cell_area_um2,8523.92
+llc_slice,cell_area_um2,8677.45
 llc_slice,core_area_um2,262943
 llc_slice,die_area_um2,265200
 llc_slice,excepted_endpoints,15370
 llc_slice,exceptions,15
-llc_slice,hold_slack_ns,0.014685
+llc_slice,hold_slack_ns,0.006966
 llc_slice,max_delays_ns,1.25
 llc_slice,period_ns,1.25
-llc_slice,power_mw,416.125
-llc_slice,setup_slack_ns,0.010477
+llc_slice,power_mw,416.207
+llc_slice,setup_slack_ns,0.011187
 llc_slice,synth_cells,36181
-llc_slice,timed_endpoints,63996
-llc_slice,wire_length_um,1.52239e+06
+llc_slice,timed_endpoints,63990
+llc_slice,wire_length_um,1.54172e+06
 llc_subbank,bench_accept_cycles_for_16,16
 llc_subbank,bench_hit_latency_cycles,7
 llc_subbank,bench_return_gbps,25.6

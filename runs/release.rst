@@ -1,0 +1,64 @@
+Release runs
+============
+
+A release is ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of the release commit, with ``build/`` empty: both levels to GDS and their views, ``signoff run --release`` on each level, and the own checks on the final databases. The figures of a release are its own run's.
+
+Release build of commit 9598d39 (stopped)
+-----------------------------------------
+
+Started in a clean checkout with ``nice -n 19``, beside the sixth sign-off run of the top and the top's rebuild on the new partition views. It was stopped once by the end of a working session in the partition's clock pin ECO and resumed from its last finished stage with the same command and commit (the stages follow the content of their inputs, so no finished stage ran again).
+
+The partition's stages against those of the signed-off build of the same flow (``build/llc_subbank``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - signed-off build
+     - release build
+   * - synthesis, floorplan
+     - 31,460 cells
+     - the same netlist, byte for byte; floorplan databases differ
+   * - global route, setup / hold at SS
+     - +25.26 / +8.67 ps
+     - +24.81 / +7.09 ps
+   * - ECO, after, setup / hold at FF
+     - +198.1 / +8.2 ps
+     - +196.4 / +10.0 ps
+   * - clock pin ECO, slowest clock pin at TT before
+     - 72.2 ps
+     - 112.4 ps
+   * - clock pin ECO, hold at TT before / after
+     - +20.3 / +21.6 ps
+     - +20.3 / -14.9 ps
+   * - final, setup at SS / hold at FF
+     - +43.96 / +9.46 ps
+     - +41.49 / -27.15 ps (TNS -125.6 ps)
+   * - final cells
+     - 36,542
+     - 36,639
+
+The partition's ``signoff run signoff/llc_subbank.toml --release`` reported, before the build was stopped:
+
+::
+
+  PASS  lock, placement, size, structure, grid, design, crossings, lvs, equiv, parasitics, electrical, corners,
+        power, coverage, bench, rtl, ir, exceptions, clocks, constrained, sdc
+  FAIL  slack        48 of 54 items passed, 1261 s
+          fail hold/func/FF: -0.027152 ns (at least 0), u_dpath.g_buffer[1].g_half[1].half_q[51]_reg/QN to
+            u_dpath.g_buffer[0].g_half[0].half_q[76]_reg/SI; 7 of 13754 endpoints miss, by 0.1256 ns in all
+          (the same path fails hold in func, capture and shift, at TT by -0.0149 ns and at FF)
+
+The cause is in ``llc_subbank_route.rst`` (Trunk registers and the clock pin ECO): the clock pin ECO moved a register off a trunk after hold had been repaired, and the trunk's other leaves were then clocked 59 ps earlier. The run-to-run difference that made this build's trunk slower than the signed-off one is in the same record (Run-to-run differences). Commit 1a719c8 fixes both, so the build was stopped with its top at the clock tree stage, and the release starts again from that commit.
+
+Release run of commit 1a719c8
+-----------------------------
+
+Started at 08:09 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``, beside the seventh sign-off run of the top. Stage by stage so far:
+
+- Synthesis gave the same netlist as the signed-off build, byte for byte, and the floorplan the same database as two test runs of the new ``floorplan.tcl`` in another folder. Global placement from that floorplan equals, byte for byte, a second global placement of it in another folder.
+- The clock tree stage moved the two trunk registers (``half_q[106]_reg`` 13.5 um, ``half_q[15]_reg`` 10.9 um) and read setup +15.9 ps and hold +9.7 ps after repair. Global route: setup +20.2 ps, hold +10.0 ps.
+- ECO, after: setup +45.8 ps at SS, hold +36.8 ps at SS and +11.1 ps at FF. The clock pin ECO found its slowest clock pin at 41.1 ps at TT and moved none.
+- Final: setup +45.77 ps at SS, hold +11.09 ps at FF, TNS 0 (against +43.96 and +9.46 ps in the signed-off build).
+
+The partition's ``signoff run --release`` and the top's build were running when this record was written.

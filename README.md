@@ -10,43 +10,40 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 The partition is signed off: its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2 (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um).
 
-The top is signed off on the database built at 650 x 408 um by the flow of commit aec0227 on the signed-off partition's views, routed with no marker: its whole sign-off run gives `SIGNOFF PASS` with 29 checks passed (runs/llc_slice_signoff.rst, Sixth sign-off run), at setup +10.5 ps at SS and hold +14.7 ps at FF.
+The top is signed off on the database built at 650 x 408 um by the flow of commit 9598d39 on the signed-off partition's views of commit b356e20, routed with no marker: its whole sign-off run gives `SIGNOFF PASS` with 29 checks passed (runs/llc_slice_signoff.rst, Seventh sign-off run), at setup +11.2 ps at SS and hold +7.0 ps at SS and +9.0 ps at FF. Flat timing across the hierarchy, one of the own checks, passes on it in every mode: setup +9.8 ps at SS and hold +7.1 ps at FF in func and capture, shift and every phase crossing holding, every partition boundary positive (runs/llc_slice_signoff.rst, Flat timing on the top rebuilt on the new views).
 
-Flat timing across the hierarchy, one of the own checks, fails on that database at the partition boundary: setup -23.1 ps at SS into `u_bank_3` and hold -12.1 ps at FF out of `u_bank_2` (`signoff/pending`, `flat_timing`). The sign-off run times the partition through its views, and those views were up to 55 ps optimistic at the boundary: the view session counted the partition's output load twice, and the timing model gave each input a setup and hold value without derates and at zero data slew. The views are now written to follow the derated paths at each slew (commit b356e20), and read that top's boundary within 5 ps of flat timing on the inputs and for hold (runs/llc_slice_signoff.rst, Partition views against flat timing).
+An earlier top (flow of commit aec0227) also gave `SIGNOFF PASS` (Sixth sign-off run), but flat timing failed on it at the partition boundary (setup -23.1 ps, hold -12.1 ps): the partition views that it was built and signed off on were up to 55 ps optimistic there. The view session had counted the partition's output load twice, and the timing model gave each input a setup and hold value without derates and at zero data slew. The views of commit b356e20 follow the derated paths at each slew and read that top's boundary within 5 ps of flat timing on the inputs and for hold (Partition views against flat timing, same record); the signed-off top was built on them.
 
-The top built again on those views by the flow of commit 9598d39 (runs/llc_slice_route.rst, Rebuild on the partition views of commit b356e20) passes flat timing in every mode: setup +9.8 ps at SS and hold +7.1 ps at FF in func and capture, shift and every phase crossing holding, every partition boundary positive (runs/llc_slice_signoff.rst, Flat timing on the top rebuilt on the new views). Its own flow reads setup +11.2 ps at SS and hold +10.7 ps at FF. It has no sign-off run yet, so the signed-off database is still the earlier one.
-
-No release has been made. A clean `make signoff SIGNOFF_ARGS=--release` of commit 9598d39 in a fresh clone was started; the partition takes about 3 h 40 min, the top about 4 h, its sign-off run 2 to 3 h and the own checks over an hour, and the run had reached the partition's ECO when this status was written. Its partition does not repeat the signed-off one bit for bit: the same commit gave another placed database, one clock latency 0.01 ps apart after the tree, three pairs of neighbouring flops swapped in the chain order of 6,456 after the scan reorder, and global-route setup +24.81 ps against +25.26 ps. The cause is not found, so the release's figures are its own run's.
+No release has been made. A clean `make signoff SIGNOFF_ARGS=--release` of commit 9598d39 gave a partition that fails sign-off on hold (-27.2 ps at FF on seven scan links; runs/release.rst, Release build of commit 9598d39). Its clock pin ECO had moved a register off a clock trunk after hold repair, and the trunk's other registers were then clocked 59 ps earlier (runs/llc_subbank_route.rst, Trunk registers and the clock pin ECO). The same build showed why two builds of one commit differed: the floorplan ordered the boundary band's members, and the top's clock stage its clock cells, by object handle, which follows memory addresses (Run-to-run differences, same record). Commit 1a719c8 moves trunk registers to their leaves when the tree is built, stops the clock pin ECO on a hold miss and orders both by name; two floorplan runs and the release run's floorplan are now equal byte for byte. The release run of that commit started in a clean checkout (runs/release.rst, Release run of commit 1a719c8). Its partition reached its final stage at setup +45.77 ps at SS and hold +11.09 ps at FF, with no clock pin left for the ECO to move; its sign-off run, the top (about 4 h), the top's sign-off run (about 3 h) and the own checks (about 2 h) are still to come. The signed-off databases above were built before that commit, and their flows are named in the table.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml`, runs/llc_subbank_route.rst (Rebuild at 150 x 144 um) | 85623c2 |
-| core clock at SS, top | as above | setup +10.5 ps at SS, hold +14.7 ps at FF in func and capture; shift setup +694.1 ps, hold +17.6 ps at FF; `SIGNOFF PASS` | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Sixth sign-off run) | aec0227 |
-| flat timing across the hierarchy | as above, hold across every phase crossing | **fails**: func and capture setup -23.1 ps at SS into `u_bank_3` (TNS -51.3 ps), hold -12.1 ps at FF out of `u_bank_2` (TNS -1,658.6 ps); shift passes (setup +694.1 ps, hold +38.4 ps at SS and +9.5 ps at FF) and every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the rebuilt top) | aec0227 |
-| flat timing, top rebuilt on the new partition views | as above | passes in all six runs: func and capture setup +9.8 ps at SS (into `u_bank_3`), hold +7.1 ps at FF (out of `u_bank_5`); shift setup +710.1 ps, hold +9.5 ps at FF; every phase crossing holds; this top has no sign-off run yet | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the top rebuilt on the new views) | 9598d39 |
-| routing | no marker | partition 0 markers, 0 opens; top 0 markers after its ECO | `signoff run` on the partition, `make slice-eco` | 85623c2, aec0227 |
-| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top 43.7 ps at most, port registers within 34.9 ps of their mean at SS | `signoff run` on both levels; runs/llc_slice_route.rst | 85623c2, aec0227 |
+| core clock at SS, top | as above | setup +11.2 ps at SS, hold +7.0 ps at SS and +9.0 ps at FF in func and capture; shift setup +614.6 ps, hold +18.8 ps at FF; `SIGNOFF PASS` | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Seventh sign-off run) | 9598d39 |
+| flat timing across the hierarchy | as above, hold across every phase crossing | passes in all six runs: func and capture setup +9.8 ps at SS (into `u_bank_3`), hold +7.1 ps at FF (out of `u_bank_5`); shift setup +710.1 ps, hold +9.5 ps at FF; every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the top rebuilt on the new views) | 9598d39 |
+| routing | no marker | partition 0 markers, 0 opens; top 0 violations, 0 opens of 61,611 nets | `signoff run` on both levels | 85623c2, 9598d39 |
+| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top 37.7 ps at most, port registers within 36.1 ps of their mean at SS | `signoff run` on both levels | 85623c2, 9598d39 |
 | partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` | 85623c2 |
-| slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 0 pins over (worst 0.286 ns at SS, `wire21812/A`) | `signoff run` on both levels | 85623c2, aec0227 |
-| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.612% partition, 0.734% top (phase 2, `u_bank_2`), 1.346% VDD and 1.327% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir` | aedc292 |
-| top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.33% VDD, 1.31% VSS from the bumps of `[power]`, the partitions at their own run's 49.86 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Sixth sign-off run) | aec0227 |
-| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run`, `size` | 85623c2, aec0227 |
-| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` | aec0227 |
-| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` | aec0227 |
-| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` | aec0227 |
+| slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 0 pins over (worst 0.302 ns at FF, `u_intake.g_buffer[1].u_buffer.g_entry[2].entry[18]_reg/SE`) | `signoff run` on both levels | 85623c2, 9598d39 |
+| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.612% partition, 0.777% top (window 3, on the spine's south edge), 1.389% VDD and 1.376% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir`, runs/llc_slice_signoff.rst (Own checks on the top rebuilt on the new views) | 85623c2, 9598d39 |
+| top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.33% VDD, 1.31% VSS from the bumps of `[power]`, the partitions at their own run's 49.86 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Seventh sign-off run) | 9598d39 |
+| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run`, `size` | 85623c2, 9598d39 |
+| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` | 9598d39 |
+| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` | 9598d39 |
+| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` | 9598d39 |
 | partition cells | about 28,000 | 31,460 at synthesis, 36,542 routed (21,963 logic, 6,456 flops, 1,000 clock tree, 4,396 repeaters, 2,559 hold buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make cell-kinds` | 85623c2 |
-| spine cells | about 16,000 at synthesis | 36,179 at synthesis, 53,748 routed (22,769 logic, 10,678 flops and latches, 2,543 clock tree, 12,575 repeaters, 4,112 hold buffers) | `make slice-synth`, `make cell-kinds` | aec0227 |
-| SLVT share | at most 32% of cells | partition 6.4%, top 2.2% of logic cells | `make floorplan-final` | aedc292 |
-| partition utilization | at least 53% | 56.8% routed, in 150 x 144 um | `make floorplan-final` | aedc292 |
-| channels | at most 12 um | 10.03 um | `make floorplan-final` | aedc292 |
-| scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% (2,607 to 2,708 flops) | `make floorplan-final` | aedc292 |
-| global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-global-route` | 85623c2, aec0227 |
+| spine cells | about 16,000 at synthesis | 36,179 at synthesis, 55,756 routed (22,769 logic, 10,678 flops and latches, 2,526 clock tree, 12,551 repeaters, 6,073 hold buffers) | `make slice-synth`, `make cell-kinds` | 9598d39 |
+| SLVT share | at most 32% of cells | partition 6.4%, top 1.3% of logic cells | `make floorplan-final` | 85623c2, 9598d39 |
+| partition utilization | at least 53% | 56.8% routed, in 150 x 144 um | `make floorplan-final` | 85623c2 |
+| channels | at most 12 um | 10.03 um | `make floorplan-final` | 9598d39 |
+| scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% (2,607 to 2,708 flops) | `make floorplan-final` | 85623c2, 9598d39 |
+| global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-global-route` | 85623c2, 9598d39 |
 | RTL line and branch coverage | at least 90% | 99.6% and 99.3% | `signoff run ... --only coverage` (CI) | CI |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | passed | `signoff run`, `mutants` | 85623c2, aec0227 |
-| no control output unknown after reset | four-state simulation | passed on both final databases (the partition's in an earlier run on the same database) | `make xcheck` | 85623c2, aedc292 |
-| scan shift through every chain | lengths as the chain maps | passed on both final databases (the partition's in an earlier run on the same database); slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim` | 85623c2, aedc292 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | passed | `signoff run`, `mutants` | 85623c2, 9598d39 |
+| no control output unknown after reset | four-state simulation | passed on both final databases (the partition's in an earlier run on the same database) | `make xcheck` | 85623c2, 9598d39 |
+| scan shift through every chain | lengths as the chain maps | passed on both final databases (the partition's in an earlier run on the same database); slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim` | 85623c2, 9598d39 |
 
-Figures through the SRAM macros rest on their typical-only timing views and are estimates. The commit column names the commit whose flow built the database behind the figure; the own checks ran with the scripts of aedc292.
+Figures through the SRAM macros rest on their typical-only timing views and are estimates. The commit column names the commit whose flow built the database behind the figure. The partition's own checks ran with the scripts of aedc292, the top's with those of 1a719c8.
 
 ## RTL freeze
 
