@@ -424,6 +424,7 @@ Each with ``SLICE_BUILD=build/llc_slice_next SLICE_PARTITION_DIR=build/llc_subba
 - ``make scan-sim-slice``: ``SCAN SHIFT PASS llc_slice: chains of 15566, 15620, 15571, 15519 bits, 31368 shifts, 13 clock probes in turn, order as in the map`` (634 s). ``make scan-sim-selftest`` passes (a broken link, a short map and open phase gates each fail it).
 - ``make xcheck-slice``: ``X CHECK PASS llc_slice: control outputs known for 200 cycles after reset, both ready high``.
 - ``make shift-ir SHIFT_IR_SLICE_ODB=build/llc_slice_next/final.odb`` (60 min): the partition 0.612% VDD and 0.606% VSS (window 0), the top 0.777% VDD and 0.770% VSS (window 3, at ``hold41392`` on the spine's south edge), the two added 1.389% VDD and 1.376% VSS against 3% (estimates, the SRAMs at the specification's power). ``make shift-ir-selftest`` passes.
+- ``make flat-timing-selftest`` on the same database and views, after the run: ``FLAT TIMING SELF-TEST PASS: the check failed on a missing partition SPEF, a hold violation into u_bank_5 and a partition SPEF short of 20 nets``.
 - ``make cell-kinds``: 55,756 cells without taps and fill: 22,769 logic cells, 10,678 flops and latches, 185 clock gates, 2,526 clock tree cells, 12,551 repeaters, 95 setup, 6,073 hold and 785 port buffers, 78 ties, 8 partitions and 8 clock-cluster cells.
 
 Seventh sign-off run: the top rebuilt on the new views
@@ -452,3 +453,5 @@ Its figures (``runs/signoff.csv``):
 - 55,748 placed cells, 8,677.4 um2 of cells, 1.542 m of wire, 0 routing violations, 416.2 mW in the workload (398.9 mW of it in the SRAMs).
 
 Against the sixth run, on the top of aec0227, setup is 0.7 ps better and hold at FF 5.7 ps worse (+14.7 ps then); flat timing, which failed on that top by -23.1 ps of setup and -12.1 ps of hold, passes on this one (Flat timing on the top rebuilt on the new views). This database is the signed-off top; ``build/llc_slice_next`` became ``build/llc_slice`` and the partition views of b356e20 ``build/llc_subbank/views`` after the run, and the ``flat_timing`` row left ``signoff/pending``.
+
+``make handoff`` after the renames (17 min, six threads) wrote 16 views of each level to ``build/handoff`` from these databases: the signed-off partition's GDS, abstract, netlist, SPEF at SS, TT and FF, func and shift Liberty at SS and FF, constraints of the three modes, pin order, chain and phase maps; the top's GDS (342.7 MB), abstract, netlist, SPEF, func and capture Liberty at SS and FF, constraints of the three modes, pin order, chain and phase maps. The partition's capture constraints equal its func constraints, as the target checks.
