@@ -61,4 +61,14 @@ Started at 08:09 in a clean checkout (``build/`` empty) with ``nice -n 19 make s
 - ECO, after: setup +45.8 ps at SS, hold +36.8 ps at SS and +11.1 ps at FF. The clock pin ECO found its slowest clock pin at 41.1 ps at TT and moved none.
 - Final: setup +45.77 ps at SS, hold +11.09 ps at FF, TNS 0 (against +43.96 and +9.46 ps in the signed-off build).
 
-The partition's ``signoff run --release`` and the top's build were running when this record was written.
+The partition's ``signoff run --release`` had reported this much when this record was written, with the top's build at its clock tree stage:
+
+::
+
+  PASS  lock, size, structure, design, equiv, crossings, grid, parasitics, electrical, corners
+  FAIL  lvs          6 of 7 items passed, 172 s
+          fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 146.496 34.137 um,
+            on M2 at 146.496 34.677 um, on M2 at 146.496 35.217 um, on M2 at 128.814 40.995 um, on M2 at 74.676 43.857 um
+  PASS  slack        54 of 54 items passed, 1612 s
+
+Slack passes in every mode and corner. The five shapes missing from the GDS are not yet traced. One difference from the signed-off build is known: there the clock pin ECO moved a pin and routed the partition again, so the GDS carried that stage's wires; here it moved none, and the final database keeps the wires of the ECO stage with the threshold-voltage swaps on them. Whether that is the cause has not been checked.
