@@ -49,3 +49,4 @@ ci-selftest: ci-subbank
 	$(MAKE) scan-in-proof-selftest
 	$(MAKE) icg-liberty-selftest
 	$(MAKE) view-checks-selftest
+	$(MAKE) stream-selftest

@@ -65,7 +65,7 @@ $(SLICE_BUILD)/10_final.stamp: $(SLICE_BUILD)/9c_vt.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/final.tcl $(SLICE_STAGE_INPUTS)
 
 $(SLICE_BUILD)/11_gds.stamp: $(SLICE_BUILD)/final.odb FORCE
-	@flow/common/stamp.sh $@ $(SLICE_BUILD)/final.def $(SLICE_FLOW)/stream.py $(SLICE_GDS_PARTITION) \
+	@flow/common/stamp.sh $@ $(SLICE_BUILD)/final.def $(SLICE_FLOW)/stream.py flow/common/def_paths.py $(SLICE_GDS_PARTITION) \
 	  -- $(SLICE_GDS_CELLS) partition=$(SLICE_GDS_PARTITION)
 
 # STAGES

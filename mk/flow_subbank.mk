@@ -57,7 +57,7 @@ $(SUBBANK_BUILD)/6_4_clock.stamp: $(SUBBANK_BUILD)/6_3_vt.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/clock_eco.tcl $(SUBBANK_FLOW)/clock_leaves.tcl $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_BUILD)/7_final.stamp: $(SUBBANK_BUILD)/6_4_clock.odb FORCE
-	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/final.tcl flow/common/stream.py $(SUBBANK_COMMON) $(SUBBANK_SDC)
+	@flow/common/stamp.sh $@ $< $(SUBBANK_FLOW)/final.tcl flow/common/stream.py flow/common/def_paths.py $(SUBBANK_COMMON) $(SUBBANK_SDC)
 
 $(SUBBANK_VIEWS_DIR)/views.stamp: $(SUBBANK_BUILD)/7_final.odb FORCE
 	@mkdir -p $(SUBBANK_VIEWS_DIR)

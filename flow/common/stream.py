@@ -1,4 +1,10 @@
+import os
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_paths import split_joined_paths  # noqa: E402
 
 technology = pya.Technology()
 technology.load(tech_file)
@@ -11,6 +17,11 @@ options.lefdef_config.lef_files = lef_files.split()
 layout = pya.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
+
+# WIRE ENDS
+# Joined paths are put back as segments, so that the GDS holds every extension that the database holds.
+for layer, net, path in split_joined_paths(layout, layout.cell(top)):
+    print("stream: joined path on %s of net %s split into segments: %s" % (layer, net, path))
 
 # CELL LAYOUTS
 # The cells read from LEF are emptied and filled from the kit's GDS, so that they stay instances.

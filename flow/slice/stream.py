@@ -1,6 +1,10 @@
 import os
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from def_paths import split_joined_paths  # noqa: E402
 
 technology = pya.Technology()
 technology.load(tech_file)
@@ -19,6 +23,11 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# WIRE ENDS
+# Joined paths are put back as segments, so that the GDS holds every extension that the database holds.
+for layer, net, path in split_joined_paths(layout, layout.cell(top)):
+    print("stream: joined path on %s of net %s split into segments: %s" % (layer, net, path))
 
 # PARTITION
 # The partition's own GDS fills its abstract. It carries its copies of the kit's cells, which the kit's GDS
