@@ -51,8 +51,8 @@ The partition's ``signoff run signoff/llc_subbank.toml --release`` reported, bef
 
 The cause is in ``llc_subbank_route.rst`` (Trunk registers and the clock pin ECO): the clock pin ECO moved a register off a trunk after hold had been repaired, and the trunk's other leaves were then clocked 59 ps earlier. The run-to-run difference that made this build's trunk slower than the signed-off one is in the same record (Run-to-run differences). Commit 1a719c8 fixes both, so the build was stopped with its top at the clock tree stage, and the release starts again from that commit.
 
-Release run of commit 1a719c8
------------------------------
+Release build of commit 1a719c8 (stopped)
+------------------------------------------
 
 Started at 08:09 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``, beside the seventh sign-off run of the top. Stage by stage so far:
 
@@ -71,4 +71,21 @@ The partition's ``signoff run --release`` had reported this much when this recor
             on M2 at 146.496 34.677 um, on M2 at 146.496 35.217 um, on M2 at 128.814 40.995 um, on M2 at 74.676 43.857 um
   PASS  slack        54 of 54 items passed, 1612 s
 
-Slack passes in every mode and corner. The five shapes missing from the GDS are not yet traced. One difference from the signed-off build is known: there the clock pin ECO moved a pin and routed the partition again, so the GDS carried that stage's wires; here it moved none, and the final database keeps the wires of the ECO stage with the threshold-voltage swaps on them. Whether that is the cause has not been checked.
+Slack passes in every mode and corner. The run finished the remaining groups and gave SIGNOFF FAIL on ``lvs`` alone.
+
+The five shapes were traced in the stream log and the GDS (read with KLayout's Python module):
+
+- The stream log holds five warnings, ``Joining path (or parts of it) because of short-edged begin or end segments``, whose first points (in the reader's 0.25 nm units) are the wires of the five places: nets ``_07598_``, ``_07613_``, ``_07616_`` (scan data into ``u_dir.e_groups`` registers), ``_07825_`` and ``net13160``.
+- Each wire in the DEF ends in a 3 nm M2 segment with extension 0 after a segment with the default extension, for example ``VIA23 ( 146490 * ) ( 146493 * 0 )``. The database gives the longer segment its 9 nm (half-width) extension beyond the point between them, so its metal reaches x = 146.499 um.
+- KLayout's DEF reader joins such an end segment to the one before it when both the segment and its end extension are shorter than half the width. The joined path keeps only the outer extensions and ends at x = 146.493 um. The 6 nm sliver between, centred at 146.496 um, is the missing shape. The same holds for the other four.
+- The GDS of this build holds exactly five paths of more than two points, one for each place; the GDS of the signed-off partition holds none, and its stream log no such warning. The top's signed-off GDS has no such warning either.
+
+The cause is the stream, not the database: the routed wires are the ones that the detailed router wrote and that sign-off reads. Commit f2e4ad6 puts each joined path back as its segments, each with half the width of extension at every interior point and the path's own extensions at its ends (``flow/common/def_paths.py``, used by the streams of both levels). ``make stream-selftest`` holds it on a two-wire case (``tests/cases/stream``) whose plain read loses the extension. This build's final DEF, streamed again with the repair, gave a GDS with no path of more than two points, and ``signoff run signoff/llc_subbank.toml --only lvs`` on it (the build's other files unchanged) passes 7 of 7 items in 101 s.
+
+The fix changes the partition's final stage (its stamp holds the stream script), so this build was stopped with its top at global route, and the release starts again from an empty build at commit f2e4ad6. The build is kept for comparison.
+
+Release run of commit f2e4ad6
+-----------------------------
+
+Started at 12:23 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``, with only the CI run of the same commit beside it.
+

@@ -89,9 +89,14 @@ if {$moves} {
   }
   detailed_route -output_drc $build/6_4_clock.drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
   check_antennas
+  write_db $build/6_4_clock.odb
+} else {
+  # extract_parasitics above took every patch out of the wires in this session's database (72,247 in a build
+  # whose ECO needed no move, whose final then broke sign-off's routing rules at 23,571 places, 17,302 of them on
+  # minimum area). With no move, the stage's database is therefore its input, copied unchanged.
+  file copy -force $build/6_3_vt.odb $build/6_4_clock.odb
+  puts "clock_eco: no pin moved, so $build/6_4_clock.odb is a copy of $build/6_3_vt.odb"
 }
-
-write_db $build/6_4_clock.odb
 
 # REPORTS
 read_route_parasitics
