@@ -22,25 +22,32 @@ floorplan-final-selftest:
 	grep -q "FAIL memory_pins: .* 1 off the east edge" $(FLOORPLAN_SELFTEST)/pins.log
 	@echo "floorplan-final-selftest: the pin checks fail on pins off the spine"
 
-# The partition's sign-off run goes on beside the top's build. The top's run takes up to 19 GB and its decks more,
-# so the own checks follow it: beside it, with flat timing's two 11 GB sessions, the machine's 47 GB ran out and
-# the run was killed. Each run's output is in build/logs. A release passes its bars with SIGNOFF_ARGS=--release;
-# the figures are recorded (--record) in a run of their own, since the command refuses both in one run.
+# The partition's sign-off run goes on beside the top's build. The top's run takes up to 22 GB, so only the own
+# checks that need little memory go on beside it; flat timing (two sessions of up to 11 GB, with which beside the
+# top's run the machine's 47 GB ran out) and the hand-off follow it. Each run's output is in build/logs. A release
+# passes its bars with SIGNOFF_ARGS=--release; the figures are recorded (--record) in a run of their own, since
+# the command refuses both in one run. scripts/signoff_level.sh keeps a level's verdict when make signoff runs
+# again on the same commit and databases, as a release run that a stop ended does.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_LOGS := build/logs
+SIGNOFF_SUBBANK_INPUTS = $(SUBBANK_BUILD)/1_synth.v $(SUBBANK_BUILD)/7_final.odb $(SUBBANK_BUILD)/7_final.gds
+SIGNOFF_SLICE_INPUTS = $(SLICE_BUILD)/1_synth.v $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds \
+  $(SUBBANK_VIEWS_DIR) $(SUBBANK_BUILD)/7_final.gds
 
 signoff: deps
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	$(MAKE) subbank-views || failed="$$failed subbank-views"; \
-	{ signoff run signoff/llc_subbank.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_llc_subbank.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/signoff_llc_subbank.rc; } & \
+	scripts/signoff_level.sh llc_subbank $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_LOGS) "$(SIGNOFF_ARGS)" $(SIGNOFF_SUBBANK_INPUTS) & \
 	$(MAKE) slice-gds || failed="$$failed slice-gds"; \
 	wait; \
-	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_llc_slice.log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/signoff_llc_slice.rc; \
-	for step in floorplan-final scan-sim scan-in-proof scan-enable-proof xcheck flat-timing shift-ir handoff; do \
+	scripts/signoff_level.sh llc_slice $(SIGNOFF_JOBS) $(SIGNOFF_LOGS) "$(SIGNOFF_ARGS)" $(SIGNOFF_SLICE_INPUTS) & \
+	for step in floorplan-final scan-sim scan-in-proof scan-enable-proof xcheck shift-ir; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	wait; \
+	for step in flat-timing handoff; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	for level in llc_subbank llc_slice; do \

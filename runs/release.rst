@@ -71,7 +71,23 @@ The partition's ``signoff run --release`` had reported this much when this recor
             on M2 at 146.496 34.677 um, on M2 at 146.496 35.217 um, on M2 at 128.814 40.995 um, on M2 at 74.676 43.857 um
   PASS  slack        54 of 54 items passed, 1612 s
 
-Slack passes in every mode and corner. The run finished the remaining groups and gave SIGNOFF FAIL on ``lvs`` alone.
+Slack passes in every mode and corner. When the build was stopped, the run had reported two more groups that fail, and had not yet reported drc, levels and the groups after them:
+
+::
+
+  FAIL  routing      5 of 22 items passed, 3044 s
+          fail rules/Corner_Spacing/M2: 719 in .../routing/violations.txt: _00017_ and _02557_ at 30.555 41.985 um, ...
+          note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Its list holds 23,571 markers: minimum area 17,302 (13,786 on M2), corner spacing 6,240, and 29 of end-of-line and metal spacing.
+
+Wire patches
+~~~~~~~~~~~~
+
+DEFs written from the stage databases of this build hold 72,247 ``RECT`` patches after the ECO stage and after the threshold-voltage swaps, and 6 after the clock pin ECO. That stage extracts the wires to time its clock pins, and ``extract_parasitics`` takes the patches out of the database in memory. In the signed-off build the stage moved a pin and routed the partition again, which made new patches before the database was written. Here it moved none and wrote the stripped database, and the final stage streamed it. Commit 5675000 copies the input database unchanged when no pin moves. Every other stage that extracts writes its database before the extraction, or routes again after it.
+
+Wire ends
+~~~~~~~~~
 
 The five shapes were traced in the stream log and the GDS (read with KLayout's Python module):
 
@@ -82,10 +98,10 @@ The five shapes were traced in the stream log and the GDS (read with KLayout's P
 
 The cause is the stream, not the database: the routed wires are the ones that the detailed router wrote and that sign-off reads. Commit f2e4ad6 puts each joined path back as its segments, each with half the width of extension at every interior point and the path's own extensions at its ends (``flow/common/def_paths.py``, used by the streams of both levels). ``make stream-selftest`` holds it on a two-wire case (``tests/cases/stream``) whose plain read loses the extension. This build's final DEF, streamed again with the repair, gave a GDS with no path of more than two points, and ``signoff run signoff/llc_subbank.toml --only lvs`` on it (the build's other files unchanged) passes 7 of 7 items in 101 s.
 
-The fix changes the partition's final stage (its stamp holds the stream script), so this build was stopped with its top at global route, and the release starts again from an empty build at commit f2e4ad6. The build is kept for comparison.
+Both fixes change the partition's stages, so this build was stopped with its top at global route and is kept for comparison. A release run of f2e4ad6 was stopped in its synthesis once the wire patches were found, and the release starts again from an empty build at commit 5675000.
 
-Release run of commit f2e4ad6
+Release run of commit 5675000
 -----------------------------
 
-Started at 12:23 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``, with only the CI run of the same commit beside it.
+Started at 12:25 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``.
 
