@@ -98,10 +98,12 @@ The five shapes were traced in the stream log and the GDS (read with KLayout's P
 
 The cause is the stream, not the database: the routed wires are the ones that the detailed router wrote and that sign-off reads. Commit f2e4ad6 puts each joined path back as its segments, each with half the width of extension at every interior point and the path's own extensions at its ends (``flow/common/def_paths.py``, used by the streams of both levels). ``make stream-selftest`` holds it on a two-wire case (``tests/cases/stream``) whose plain read loses the extension. This build's final DEF, streamed again with the repair, gave a GDS with no path of more than two points, and ``signoff run signoff/llc_subbank.toml --only lvs`` on it (the build's other files unchanged) passes 7 of 7 items in 101 s.
 
-Both fixes change the partition's stages, so this build was stopped with its top at global route and is kept for comparison. A release run of f2e4ad6 was stopped in its synthesis once the wire patches were found, and the release starts again from an empty build at commit 5675000.
+With both fixes, the final stage run again in another folder on this build's threshold-voltage database (the clock pin ECO's copy when no pin moves) kept all 72,247 patches and read the same slack (setup +45.77 ps at SS, hold +11.09 ps at FF), and ``signoff run signoff/llc_subbank.toml --only routing,lvs`` on its database and GDS passed both (routing 6 of 6 items in 306 s, lvs 7 of 7 in 115 s).
 
-Release run of commit 5675000
+Both fixes change the partition's stages, so this build was stopped with its top at global route and is kept for comparison. A release run of f2e4ad6 was stopped in its synthesis once the wire patches were found, and the release starts again from an empty build at commit bc27ce9, whose ``make signoff`` also runs the light own checks beside the top's sign-off run and keeps a finished level's verdict when it resumes.
+
+Release run of commit bc27ce9
 -----------------------------
 
-Started at 12:25 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``.
+Started on 27 December at 12:26 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``.
 

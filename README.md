@@ -14,7 +14,12 @@ The top is signed off on the database built at 650 x 408 um by the flow of commi
 
 An earlier top (flow of commit aec0227) also gave `SIGNOFF PASS` (Sixth sign-off run), but flat timing failed on it at the partition boundary (setup -23.1 ps, hold -12.1 ps): the partition views that it was built and signed off on were up to 55 ps optimistic there. The view session had counted the partition's output load twice, and the timing model gave each input a setup and hold value without derates and at zero data slew. The views of commit b356e20 follow the derated paths at each slew and read that top's boundary within 5 ps of flat timing on the inputs and for hold (Partition views against flat timing, same record); the signed-off top was built on them.
 
-No release has been made. A clean `make signoff SIGNOFF_ARGS=--release` of commit 9598d39 gave a partition that fails sign-off on hold (-27.2 ps at FF on seven scan links; runs/release.rst, Release build of commit 9598d39). Its clock pin ECO had moved a register off a clock trunk after hold repair, and the trunk's other registers were then clocked 59 ps earlier (runs/llc_subbank_route.rst, Trunk registers and the clock pin ECO). The same build showed why two builds of one commit differed: the floorplan ordered the boundary band's members, and the top's clock stage its clock cells, by object handle, which follows memory addresses (Run-to-run differences, same record). Commit 1a719c8 moves trunk registers to their leaves when the tree is built, stops the clock pin ECO on a hold miss and orders both by name; two floorplan runs and the release run's floorplan are now equal byte for byte. The release run of that commit started in a clean checkout (runs/release.rst, Release run of commit 1a719c8). Its partition reached its final stage at setup +45.77 ps at SS and hold +11.09 ps at FF, with no clock pin left for the ECO to move. Its sign-off run passes slack in every mode but fails `lvs` on five M2 shapes of the database that are missing from its GDS, whose cause is not yet traced. The rest of that run, the top (about 4 h), the top's sign-off run (about 3 h) and the own checks (about 2 h) are still to come. The signed-off databases above were built before that commit, and their flows are named in the table.
+No release has been made. Two clean `make signoff SIGNOFF_ARGS=--release` builds found faults in the flow that the signed-off builds had missed (runs/release.rst):
+
+- Commit 9598d39 gave a partition that fails sign-off on hold (-27.2 ps at FF on seven scan links). Its clock pin ECO had moved a register off a clock trunk after hold repair, and the trunk's other registers were then clocked 59 ps earlier (runs/llc_subbank_route.rst, Trunk registers and the clock pin ECO). The same build showed that the floorplan and the top's clock stage ordered cells by object handle, so two builds of one commit differed (Run-to-run differences, same record). Commit 1a719c8 fixes both.
+- Commit 1a719c8 gave a partition that passes slack in every mode (setup +45.77 ps at SS, hold +11.09 ps at FF) but fails `lvs` and `routing`. Its clock pin ECO moved no pin and wrote a database that extraction had stripped of its 72,247 wire patches (23,571 routing markers at sign-off), and KLayout's DEF reader dropped five M2 wire-end slivers from the GDS. Commit 5675000 copies the ECO's input when no pin moves, and commit f2e4ad6 puts the dropped slivers back in the streams of both levels; that build's final stage, run again on its databases with both fixes, keeps every patch and reads the same slack.
+
+The release run of commit bc27ce9 started at 12:26 in a clean checkout (runs/release.rst, Release run of commit bc27ce9): both levels (about 6 h), the top's sign-off run (about 3 h) with the light own checks beside it, then flat timing and the hand-off. The signed-off databases above were built before these commits, and their flows are named in the table; neither signed-off build met either fault (its clock pin ECO moved a pin and routed again, and its stream logs hold no joined wire).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
