@@ -107,3 +107,14 @@ Release run of commit bc27ce9
 
 Started on 27 December at 12:26 in a clean checkout (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``.
 
+- Partition: every stage database up to the threshold-voltage swaps equals, byte for byte, that of the build of 1a719c8 (floorplan, global placement, placement, scan, clock tree, global route, route, ECO, swaps). The clock pin ECO moved no pin, and its database is a copy of its input.
+- Final: setup +45.77 ps at SS, hold +11.09 ps at FF, TNS 0 (as in the build of 1a719c8); the final DEF holds 73,235 ``RECT`` statements against 994 there.
+- The stream log holds no joined path. With its patches kept, the database gives wire ``_07598_`` as separate segments (``NEW M2 ( 146490 34137 ) ( 146493 * 0 )``), which the DEF reader does not join; the wire-end repair found nothing to do here, and stays for any wire written as one path.
+- The partition's ``signoff run signoff/llc_subbank.toml -j 4 --release`` ran from 14:47 to 15:36, beside the top's build, and gave:
+
+  ::
+
+    SIGNOFF PASS llc_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Setup +21.4 ps at SS (``wb_grant`` to the enable of ``u_dpath.u_wb_gate.u_icg``), hold +11.1 ps at FF (``u_dpath.g_buffer[3].g_half[0].half_q[168]_reg`` to ``u_data_ram_3`` ``wd_in[40]``), lvs 7 of 7 and routing with 0 violations, clock pin slew at most 41.1 ps at TT, port registers within 34.5 ps of their mean at SS, no pin over the slew limit (worst 0.304 ns at FF), IR 0.48% VDD and 0.52% VSS (estimate), 49.87 mW on the workload, 31,461 cells from synthesis, 440,840 um of wire.
+
