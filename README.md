@@ -19,7 +19,7 @@ No release has been made. Two clean `make signoff SIGNOFF_ARGS=--release` builds
 - Commit 9598d39 gave a partition that fails sign-off on hold (-27.2 ps at FF on seven scan links). Its clock pin ECO had moved a register off a clock trunk after hold repair, and the trunk's other registers were then clocked 59 ps earlier (runs/llc_subbank_route.rst, Trunk registers and the clock pin ECO). The same build showed that the floorplan and the top's clock stage ordered cells by object handle, so two builds of one commit differed (Run-to-run differences, same record). Commit 1a719c8 fixes both.
 - Commit 1a719c8 gave a partition that passes slack in every mode (setup +45.77 ps at SS, hold +11.09 ps at FF) but fails `lvs` and `routing`. Its clock pin ECO moved no pin and wrote a database that extraction had stripped of its 72,247 wire patches (23,571 routing markers at sign-off), and KLayout's DEF reader dropped five M2 wire-end slivers from the GDS. Commit 5675000 copies the ECO's input when no pin moves, and commit f2e4ad6 puts the dropped slivers back in the streams of both levels; that build's final stage, run again on its databases with both fixes, keeps every patch and reads the same slack.
 
-The release run of commit bc27ce9 started at 12:26 in a clean checkout (runs/release.rst, Release run of commit bc27ce9): both levels (about 6 h), the top's sign-off run (about 3 h) with the light own checks beside it, then flat timing and the hand-off. The signed-off databases above were built before these commits, and their flows are named in the table; neither signed-off build met either fault (its clock pin ECO moved a pin and routed again, and its stream logs hold no joined wire).
+The release run of commit bc27ce9 started at 12:26 in a clean checkout (runs/release.rst, Release run of commit bc27ce9). Its partition repeats the stages of the build of 1a719c8 byte for byte up to the threshold-voltage swaps, keeps its wire patches, and its `signoff run --release` gives `SIGNOFF PASS` with 29 checks: setup +21.4 ps at SS, hold +11.1 ps at FF, 0 routing violations. The top's build (about 4 h), its sign-off run (about 3 h) with the light own checks beside it, then flat timing and the hand-off are still to come. The signed-off databases above were built before these commits, and their flows are named in the table; neither signed-off build met either fault (its clock pin ECO moved a pin and routed again, and its stream logs hold no joined wire).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
