@@ -117,4 +117,6 @@ Started on 27 December at 12:26 in a clean checkout (``build/`` empty) with ``ni
     SIGNOFF PASS llc_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
   Setup +21.4 ps at SS (``wb_grant`` to the enable of ``u_dpath.u_wb_gate.u_icg``), hold +11.1 ps at FF (``u_dpath.g_buffer[3].g_half[0].half_q[168]_reg`` to ``u_data_ram_3`` ``wd_in[40]``), lvs 7 of 7 and routing with 0 violations, clock pin slew at most 41.1 ps at TT, port registers within 34.5 ps of their mean at SS, no pin over the slew limit (worst 0.304 ns at FF), IR 0.48% VDD and 0.52% VSS (estimate), 49.87 mW on the workload, 31,461 cells from synthesis, 440,840 um of wire.
+- Top: synthesis gave the netlist of the signed-off top, byte for byte. The clock tree stage read setup +0.2 ps and hold +21.0 ps at SS and +20.0 ps at FF after repair; global route setup +18.2 ps at SS, hold +22.8 and +18.6 ps (the signed-off build: 0.0, +21.4 and +17.5 ps). Detailed routing took 61.5 min and left 2,481 markers, which the ECO routes again as it did the signed-off build's 2,327. The ECO started at 16:28.
+- Beside the top's ECO, two of the partition's own checks were run on the release partition outside the release command, into folders of their own: ``make scan-sim-subbank`` (SCAN SHIFT PASS, four chains of 1,614 bits, order as in the map) and ``make xcheck-subbank`` (X CHECK PASS, control outputs known for 160 cycles after reset). The release command runs both again after the top's sign-off run.
 
