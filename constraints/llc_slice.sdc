@@ -48,10 +48,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # TEST CONTROLS
 switch $mode {
   func {
-    # Functional mode: the clock muxes pass clk and hclk, and the reset synchronizers are in use.
+    # Functional mode: the clock muxes pass clk and hclk, and the reset synchronizers are in use. scan_en stays
+    # free, since test_mode gates every use of it: the flops load D and the phase gates stay closed.
     set_case_analysis 0 [get_ports test_mode]
-    # Functional mode: the flops load D and the phase gates stay closed.
-    set_case_analysis 0 [get_ports scan_en]
   }
   capture {
     # Launch-on-capture: the muxes still pass clk, and the reset pins drive the flops directly.
@@ -92,11 +91,11 @@ if {$mode in {capture shift}} {
 }
 switch $mode {
   shift {
-    # Every scan flop of the top loads SI while scan_en is high, and the kit's scan flop Liberty has no SE
-    # condition on its D checks, so these checks guard no state in shift. make scan-enable-proof shows on the
-    # top's netlist that the SE pin of every scan flop is buffered from scan_en. Only flops on the shift clocks
-    # count: the phase generator's flops on test_clk (scan flops until the chains are stitched) and the reset
-    # synchronizers keep their checks.
+    # Every scan flop of the top loads SI while scan_en and test_mode are high, and the kit's scan flop Liberty
+    # has no SE condition on its D checks, so these checks guard no state in shift. make scan-enable-proof shows
+    # on the top's netlist that the SE pin of every scan flop is buffered from u_scan_enable_gate, the AND of
+    # scan_en and test_mode. Only flops on the shift clocks count: the phase generator's flops on test_clk (scan
+    # flops until the chains are stitched) and the reset synchronizers keep their checks.
     set scan_flops {}
     foreach register [all_registers -edge_triggered -clock [get_clocks {shift_ph* shift_ahb}]] {
       if {[string match SDF* [get_property $register ref_name]]} {
@@ -157,6 +156,12 @@ if {$mode in {func capture}} {
   set_input_delay {*}$chain_0_outside -min 0 [get_ports {scan_in[0]}]
   set_output_delay {*}$outside -max 625 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
+  if {$mode eq "func"} {
+    # scan_en reaches no register in func, because test_mode gates every use of it. It is given the scan ports'
+    # budget all the same, so that any path from it is timed.
+    set_input_delay {*}$outside -max 625 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  }
 
   # AHB PORTS
   set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

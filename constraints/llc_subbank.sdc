@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST CONTROLS
 # Case analysis: scan enable is static within each mode, low in func and in capture (launch-on-capture) and high
-# in shift. It is also the test enable of every clock gate.
+# in shift. The spine drives it with its scan_en pin gated by test_mode, so it is low in func whatever that pin
+# does. It is also the test enable of every clock gate.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # VARIATION

@@ -473,7 +473,7 @@ These change ``flow/slice/clock_tree.tcl`` and its settings, in the order of the
 Scan enable and port buffers
 ----------------------------
 
-Case analysis holds ``scan_en`` and ``test_mode`` in every mode, so timing repair leaves their nets alone. Without a tree of its own, ``scan_en`` drove all 10,700 SE pins from the port, with a slew of 77 ns after placement, and that slew reached the group muxes through the gates that form the shift select. Global placement therefore buffers every port, and repairs ``scan_en`` and ``test_mode`` with the case analysis lifted. ``buffer_ports`` leaves out the clocks and the inputs under case analysis, so ``hclk``, ``scan_en`` and ``test_mode`` get their port buffers from ``insert_buffer``. ``clk`` and ``test_clk`` get the root buffers of their trees.
+Case analysis holds ``test_mode`` in every mode, and with it the gated scan enable, so timing repair leaves their nets alone. Without a tree of its own, the scan enable drove all 10,700 SE pins from one cell, with a slew of 77 ns after placement, and that slew reached the group muxes through the gates that form the shift select. Global placement therefore buffers every port, and repairs the scan enable and ``test_mode`` with the case analysis lifted. ``buffer_ports`` leaves out the clocks and the inputs under case analysis, so ``hclk`` and ``test_mode`` get their port buffers from ``insert_buffer``. ``clk`` and ``test_clk`` get the root buffers of their trees.
 
 Scan
 ----
@@ -491,7 +491,7 @@ The first detailed route stops after one pass, which routes every net, since the
 
 - Every register clock pin over 50 ps of slew at SS, other than the partitions' pins, gets a buffer of its own beside it. Sign-off holds clock pins to 60 ps at TT, and the tree builder left a few registers and lockup latches on long nets of its upper levels.
 - Slew is repaired against 320 ps on every pin. The kit's limit stands on output pins alone, so a long wire's far end went unrepaired. The flow holds every pin to that limit in every stage.
-- Setup with a 10 ps margin, then hold with a 10 ps margin, once in ``func`` and once with ``scan_en`` free.
+- Setup with a 10 ps margin, then hold with a 10 ps margin, once in ``func`` and once with ``test_mode`` free.
 - Cells that repair left alone are locked in legalization. A new global route then takes the whole top, and every signal net is routed again on its guide, since the detailed router reported a million markers against wires left in place.
 
 Synthesis gives each constant one tie cell, and 64 constant bits of ``mem_req_data`` hung on one TIELO with their port buffers. Global placement gives each load a tie cell of its own (``repair_tie_fanout``).

@@ -135,6 +135,9 @@ A budget is the share of the period that the outside takes, before an input pin 
    * - ``scan_out``
      - 625 ps of ``clk``
      - 3.2 ns of ``shift_ph3``
+   * - ``scan_en``
+     - 625 ps of ``clk`` in func, where it reaches no register; held low in capture
+     - held high
    * - ``rst_n``, ``hresetn``
      - at most 1.25 ns to any register, no hold check
      - as in func and capture

@@ -300,7 +300,7 @@ The address, direction and write data do not change while the request toggle is 
 Clock gates
 -----------
 
-The kit has no flop with a load enable, so a register with an enable costs a mux per bit. Wide registers that load rarely are therefore clocked through ``llc_clock_gate``, with ``scan_en`` on the test enable:
+The kit has no flop with a load enable, so a register with an enable costs a mux per bit. Wide registers that load rarely are therefore clocked through ``llc_clock_gate``, with the gated scan enable (``scan_en`` and ``test_mode``) on the test enable:
 
 - every entry of every queue (request channels, write data buffers, send queue, miss and snoop queues, Write order queue),
 - the header and flit 0, and flit 1, of each return buffer,
@@ -341,6 +341,8 @@ Both reset pins go through ``llc_reset_sync`` in their own domain, and each also
    * - ``hresetn``
      - ``clk``
      - the ``clk`` side of the handshake (request synchronizer and acknowledge toggle), not the register file
+
+Each synchronized reset asserts at once, and only its release is synchronous. The two that cross into the other domain therefore pass one flop on the receiving clock (``ahb_up`` on ``clk``, ``core_up`` on ``hclk``) before they steer the access enable of the register file or the slave's next state, registers that they do not reset. A reset that falls between two edges then takes effect whole at one edge, and an access in flight is performed whole or not at all.
 
 The ``clk`` side's toggles are held in reset while either reset is active. The slave refuses accesses until a ``clk`` side status register, cleared by ``rst_n`` and set once the ``clk`` side is out of reset, has crossed through ``llc_sync2``. That synchronizer is reset by ``rst_n`` alone, because after ``hresetn`` alone the ``clk`` side is up and the first access must not get ERROR. After any mix of resets both toggles are 0, so no access is replayed and none is started from reset values.
 

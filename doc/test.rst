@@ -32,11 +32,11 @@ A two-bit Johnson counter (``q0``, ``q1``) on ``test_clk`` steps ``00``, ``01``,
      - ``00``
      - high
 
-Each phase passes its own clock gate (``llc_clock_gate``), enabled by ``scan_en`` with the test enable tied low. The gate's latch is open while its phase is low, so a gate opens or closes only while its phase is low and never cuts a pulse.
+Each phase passes its own clock gate (``llc_clock_gate``), enabled by the gated scan enable (Scan enable, below) with the test enable tied low. The gate's latch is open while its phase is low, so a gate opens or closes only while its phase is low and never cuts a pulse.
 
 Because ``shift_ph2`` and ``shift_ph3`` rest high, their gates would never see a low phase if the counter stopped as soon as ``scan_en`` fell. Their gates would stay open and their groups would take an extra edge when ``scan_en`` rose again. The counter therefore runs one full turn after ``scan_en`` falls, and once after reset, and only then holds at ``00``. During that turn every phase is low at least once while the gate's enable is low, so all four gates are closed and all four gated phases rest low.
 
-- ``scan_en`` enters the ``test_clk`` domain through ``llc_sync2``, and the counter keeps stepping while the synchronized ``scan_en`` is high, while a turn count loaded with 4 is not exhausted, or until it reaches ``00``.
+- The gated scan enable enters the ``test_clk`` domain through ``llc_sync2``, and the counter keeps stepping while the synchronized ``scan_en`` is high, while a turn count loaded with 4 is not exhausted, or until it reaches ``00``.
 - From ``scan_en`` falling to the counter holding takes at most 9 ``test_clk`` cycles (2 for the synchronizer, 4 for the turn, 3 to reach ``00``).
 - The two synchronizer cycles alone already take every phase low once after ``scan_en`` falls. The turn after reset is the one that matters, because a gate's latch can power up open while its phase rests high.
 - The phase generator's flops are reset by ``rst_n`` through ``llc_reset_sync`` on ``test_clk``, which passes the pin straight through in test mode. Their reset is synchronous, so ``test_clk`` must run while ``rst_n`` is low.
@@ -97,7 +97,12 @@ The spine's per-partition parts (the return buffer in ``llc_xbar``, the miss que
 
 The counts come from a generic Yosys synthesis of the spine with the partitions as black boxes, counting flops by the group clock that reaches them through any clock gate. The longest top chain is 3.7% longer than the shortest. The phase generator's 7 flops and the 10 synchronizer flops of ``llc_reset_sync`` are not counted. Scan insertion changes these figures a little, and the chain balance is checked again on the scan netlist.
 
-Clock gates inside the spine (``llc_clock_gate`` on wide registers) take ``scan_en`` on their test enable, so every gated flop shifts. The phase gates are the exception: their test enable is tied low, since their enable is ``scan_en`` itself.
+Scan enable
+~~~~~~~~~~~
+
+The spine gates ``scan_en`` with ``test_mode`` once, in ``u_scan_enable_gate`` (a kit AND2 cell), and passes that net in place of the pin to every unit and partition. It drives the SE pin of every scan flop, the test enable of every clock gate, the scan link gates and the phase generator, so ``scan_en`` reaches no register while ``test_mode`` is low. Only the group muxes' select and ``scan_out`` take the pin itself, and both AND it with ``test_mode``.
+
+Clock gates inside the spine (``llc_clock_gate`` on wide registers) take the gated scan enable on their test enable, so every gated flop shifts. The phase gates are the exception: their test enable is tied low, since the gated scan enable is their enable.
 
 Test procedure
 --------------
@@ -138,17 +143,17 @@ A chain must never go from phase 3 back to phase 0. The latch of such a link is 
 
 In shift, every ``scan_in`` is timed against ``shift_ph0`` and every ``scan_out`` against ``shift_ph3``.
 
-In ``func`` and ``capture`` the lockup latches still drive the partitions' ``scan_in`` pins, and the partition's timing view checks setup and hold there. With ``scan_en`` held low, the flop behind each of those pins loads D, so these paths guard no state and ``constraints/llc_slice_scan.sdc`` makes them false in both modes. ``make scan-in-proof`` checks the premise on the partition's netlist: each ``scan_in`` reaches only SI pins of scan flops, through buffers, and each of those flops takes its SE from ``scan_en`` through buffers alone.
+In ``func`` and ``capture`` the lockup latches still drive the partitions' ``scan_in`` pins, and the partition's timing view checks setup and hold there. Each partition's ``scan_en`` is the gated scan enable, which is low in both modes (``test_mode`` is low in ``func`` and ``scan_en`` is low in ``capture``). The flop behind each of those pins therefore loads D, so these paths guard no state and ``constraints/llc_slice_scan.sdc`` makes them false in both modes. Two netlist proofs check the premise. ``make scan-in-proof`` shows on the partition's netlist that each ``scan_in`` reaches only SI pins of scan flops, through buffers, and that each of those flops takes its SE from the partition's ``scan_en`` through buffers alone. ``make scan-enable-proof`` shows on the top's netlist that every partition's ``scan_en`` takes ``u_scan_enable_gate`` through buffers alone.
 
 Three more exceptions in ``constraints/llc_slice.sdc`` follow from the test procedure:
 
-- In ``shift`` the D checks of the top's scan flops are false paths. With ``scan_en`` high every scan flop loads SI, but the kit's scan flop Liberty puts no SE condition on its D checks, so without the exception hold from the ``hclk`` domain into group 0 reads several hundred picoseconds short on D pins that no shift edge loads. ``make scan-enable-proof`` checks the premise on the top's netlist: the SE pin of every scan flop takes ``scan_en`` through buffers alone. The phase generator and the reset synchronizers are plain flops and keep their checks.
+- In ``shift`` the D checks of the top's scan flops are false paths. With ``scan_en`` high every scan flop loads SI, but the kit's scan flop Liberty puts no SE condition on its D checks, so without the exception hold from the ``hclk`` domain into group 0 reads several hundred picoseconds short on D pins that no shift edge loads. ``make scan-enable-proof`` checks the premise on the top's netlist: the SE pin of every scan flop takes ``u_scan_enable_gate``, the AND of ``scan_en`` and ``test_mode``, through buffers alone. The phase generator and the reset synchronizers are plain flops and keep their checks.
 - In ``shift`` both reset pins are false paths, since they stay released while ``scan_en`` is high.
 - In ``capture`` the reset pins' paths to outputs are false paths: the tester applies the reset pins before the capture pulses and strobes the outputs after them, at its own rate. In test mode ``hresetn`` reaches ``ahb_hreadyout`` through the reset bypass.
 
 In ``shift`` the ``hclk`` domain's tree, behind its own mux, is far shorter than group 0's. ``shift_ahb`` is a combinational generated clock on that mux's output, so the AHB ports are timed against the AHB registers' own mean arrival, as they are against ``hclk``'s in ``func``. Its paths to group 0 are timed as synchronous, and the chain crosses on ``scan_ahb_lockup``.
 
-In RTL the top segment of chain ``k`` is a wire from link ``2k - 1`` (from ``scan_in[0]`` for chain 0) to link ``2k``. The latch of link ``2k`` takes its D through an AND gate with ``scan_en`` (``g_top.u_gate``), and scan insertion in the flow builds top chain ``k`` from the flops of group ``k`` in front of that gate's A pin. Outside shift the latch loads 0 in the RTL and in the netlist alike, so the comparison with the RTL pairs every link latch. The ``hclk`` domain's flops lead top chain 0, with a lockup latch on their own clock at the crossing into group 0. The flops of the phase generator and of ``llc_reset_sync`` stay out of every chain.
+In RTL the top segment of chain ``k`` is a wire from link ``2k - 1`` (from ``scan_in[0]`` for chain 0) to link ``2k``. The latch of link ``2k`` takes its D through an AND gate with the gated scan enable (``g_top.u_gate``), and scan insertion in the flow builds top chain ``k`` from the flops of group ``k`` in front of that gate's A pin. Outside shift the latch loads 0 in the RTL and in the netlist alike, so the comparison with the RTL pairs every link latch. The ``hclk`` domain's flops lead top chain 0, with a lockup latch on their own clock at the crossing into group 0. The flops of the phase generator and of ``llc_reset_sync`` stay out of every chain.
 
 Instances
 ~~~~~~~~~

@@ -74,7 +74,7 @@ slice-stub:
 	python3 $(SLICE_FLOW)/stub_abstract.py build/llc_slice_stub
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.stamp
-	$(SLICE_ENV) SYNTH_NETLIST=$@ SYNTH_FLAVOURS="$(SLICE_FLAVOURS)" SCAN_ENABLE=scan_en SLVT_MAX_PCT=32 RTL_PARAMETERS= \
+	$(SLICE_ENV) SYNTH_NETLIST=$@ SYNTH_FLAVOURS="$(SLICE_FLAVOURS)" SCAN_ENABLE=scan_en_gated SLVT_MAX_PCT=32 RTL_PARAMETERS= \
 	  RTL_FILES="$(SLICE_RTL)" PARTITION_LIB=$(SLICE_PARTITION_DIR)/llc_subbank_ss.lib \
 	  $(SLICE_TIME) yosys -c $(SLICE_FLOW)/synth.tcl > $(SLICE_LOGS)/1_synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SLICE_LOGS)/1_synth.log; exit 1; }

@@ -7,7 +7,6 @@ PITCH = 50.0
 FIRST = 25.0
 COLUMNS = 13
 ROWS = 8
-DIE_HEIGHT = 408.0
 STRAPS = {"VDD": (-4.0, 2.25), "VSS": (-0.875, 5.375)}
 POINTS = (-7.0, -3.5, 0.0, 3.5, 7.0)
 
@@ -22,8 +21,7 @@ def sources(net):
             x = FIRST + PITCH * column
             for offset in STRAPS[net]:
                 for step in POINTS:
-                    # The top row overhangs the die, so its last point sits 1 um inside the edge.
-                    points.append((x + offset, min(y + step, DIE_HEIGHT - 1.0)))
+                    points.append((x + offset, y + step))
     return points
 
 

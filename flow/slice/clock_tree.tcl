@@ -896,11 +896,11 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 clock_gate_skew
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
 
-# Scan enable is held low in func, which hides the shift paths. They are repaired for hold with it free, on
-# the same trees that the shift phases use.
-unset_case_analysis [get_ports scan_en]
+# test_mode is held low in func, which holds the scan enables low and hides the shift paths. They are repaired
+# for hold with it free, on the same trees that the shift phases use.
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # LEGALIZATION
 detailed_placement

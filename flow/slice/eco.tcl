@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 # ECO ON THE ROUTED TOP
 # One round of repair on the routed top's own extracted parasitics: slew against the limit on every pin, setup,
-# and hold in func and with scan_en free. Cells that repair leaves alone stay where they are. As in the
+# and hold in func and with test_mode free. Cells that repair leaves alone stay where they are. As in the
 # partition's ECO, every signal net then loses its wires and is routed again on its guide, since the detailed
 # router reported a million markers against wires left in place there.
 
@@ -64,24 +64,22 @@ puts "eco: $index clock pins buffered"
 # REPAIR
 # The kit's 320 ps limit stands on output pins alone, so the slew that a long wire degrades at its far end goes
 # unseen by repair: 199 load pins were over it at sign-off. The limit is set on every pin, with margin.
-# The flow SDC holds scan_en and test_mode at 0, and repair leaves a net under a constant alone. The clock
-# stage's gate clones and stand-ins hang their SE pins on the scan enable nets of the gates that they copy, so
-# those nets cross up to 120 um: with the constants set here, 286 pins read over the limit after this stage,
-# nearly all SE pins of clock gates and scan flops (464.7 ps at worst). Both ports are left free while repair
-# buffers slew. The report at the end of this stage still showed those pins at their slew from before the
+# The flow SDC holds test_mode at 0, and with it every scan enable, and repair leaves a net under a constant
+# alone. The clock stage's gate clones and stand-ins hang their SE pins on the scan enable nets of the gates that
+# they copy, so those nets cross up to 120 um: with the constants set here, 286 pins read over the limit after
+# this stage, nearly all SE pins of clock gates and scan flops (464.7 ps at worst). test_mode is left free while
+# repair buffers slew. The report at the end of this stage still showed those pins at their slew from before the
 # repair (453.7 ps at u_xbar.g_buffer[4].u_gate_0.u_icg/SE, both times) with the constants set again, while the
 # next stage, reading the same SPEF afresh, read 265.9 ps there: the true figures are the next stage's.
 set_max_transition 320 [current_design]
-unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $ECO_SLEW_MARGIN
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -repair_tns 100
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # PLACEMENT
 # Cells that repair left alone are locked, so that only new and resized cells move.

@@ -17,14 +17,12 @@ report_stage 5_global_place_before_repair
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own at the die edge. buffer_ports leaves out the clocks and the
-# inputs that case analysis holds, so hclk, scan_en and test_mode get theirs from insert_buffer. clk and
-# test_clk get the root buffers of their trees.
+# inputs that case analysis holds, so hclk and test_mode get theirs from insert_buffer. clk and test_clk get the
+# root buffers of their trees.
 buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
 insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets hclk] -buffer_name hclk_port -net_name hclk_buffered
 insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets test_mode] -buffer_name test_mode_port \
   -net_name test_mode_buffered
-insert_buffer -buffer_cell $SCAN_ENABLE_BUFFER -net [get_nets scan_en] -buffer_name scan_enable_port \
-  -net_name scan_enable
 
 # buffer_ports passes over outputs that case analysis holds constant, which leaves scan_out driven straight by the
 # AND gate that holds it at 0 outside shift. Each gets its buffer by hand, placed at its pin.
@@ -48,12 +46,12 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 global_connect
 
-# Case analysis holds scan_en and test_mode in every mode, so repair would leave every SE pin of the chains on
-# one net. Both are repaired with the case analysis lifted.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Case analysis holds test_mode, and with it the scan enable gate's output, so repair would leave every SE pin
+# of the chains on one net. The nets are repaired with the case analysis lifted.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $SETUP_MARGIN
 estimate_parasitics -placement
 report_stage 5_global_place

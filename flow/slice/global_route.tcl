@@ -155,9 +155,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN -setup_margin $ROUTE_SETUP_MARGIN
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN -setup_margin $ROUTE_SETUP_MARGIN
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/8_global_route.congestion.rpt

@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
-set scan_enable_net [[$block findBTerm scan_en] getNet]
+# Every SE pin takes the AND of scan_en and test_mode, so that scan_en does nothing in func.
+set scan_enable_gate [$block findInst u_scan_enable_gate]
+if {$scan_enable_gate eq "NULL"} {
+  error "scan_chains: no u_scan_enable_gate in the netlist"
+}
+set scan_enable_net [[$scan_enable_gate findITerm Y] getNet]
 
 proc flop_x {inst} {
   return [lindex [$inst getLocation] 0]

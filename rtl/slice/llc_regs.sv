@@ -41,6 +41,8 @@ module llc_regs
 
   logic                  handshake_rst_n;
   logic                  ahb_side_rst_n;
+  logic                  ahb_up;            // ahb_rst_core_n, one clk later
+  logic                  core_up;           // core_rst_ahb_n, one hclk later
   logic                  request_toggle;
   logic                  request_seen;
   logic                  access_write;
@@ -53,15 +55,25 @@ module llc_regs
   logic [31:0]           access_rdata;
 
   // HANDSHAKE RESETS
-  // The clk side's toggles stay in reset while either reset is active.
-  assign handshake_rst_n = core_rst_n && ahb_rst_core_n;
+  // The clk side's toggles stay in reset while either reset is active. Each synchronized reset asserts at once,
+  // so the one from the other domain passes a flop on the receiving clock before it steers next-state logic of
+  // registers that it does not reset: an access in flight is then performed whole or not at all.
+  always_ff @(posedge clk) begin
+    ahb_up <= ahb_rst_core_n;
+  end
+
+  always_ff @(posedge ahb_clk) begin
+    core_up <= core_rst_ahb_n;
+  end
+
+  assign handshake_rst_n = core_rst_n && ahb_up;
   assign ahb_side_rst_n = ahb_rst_n && core_rst_ahb_n;
 
   // AHB SIDE
   llc_ahb_slave u_slave (
     .hclk(ahb_clk),
     .rst_n(ahb_rst_n),
-    .core_rst_n(core_rst_ahb_n),
+    .core_rst_n(core_up),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -77,6 +77,7 @@ module llc_slice
   logic [BANKS-1:0]             bank_rst_n;
   logic [BANKS-1:0][3:0]        bank_scan_in;
   logic [BANKS-1:0][3:0]        bank_scan_out;
+  logic                         scan_en_gated;
 
   // REQUEST BUS
   logic [BANKS-1:0]             req_valid;
@@ -164,6 +165,16 @@ module llc_slice
   logic [15:0]                  fb_interval;
   logic [3:0][11:0]             target;
 
+  // SCAN ENABLE
+  // Every clock gate's test enable, scan flop SE pin, scan link and partition takes scan_en through this gate, so
+  // that scan_en does nothing while test_mode is low. It is a kit cell, so that scan insertion and the netlist
+  // proofs find the one net by its instance.
+  AND2x2_ASAP7_75t_R u_scan_enable_gate (
+    .A(scan_en),
+    .B(test_mode),
+    .Y(scan_en_gated)
+  );
+
   // TEST, CLOCKS AND RESETS
   llc_test u_test (
     .clk(clk),
@@ -173,6 +184,7 @@ module llc_slice
     .hresetn(hresetn),
     .test_mode(test_mode),
     .scan_en(scan_en),
+    .scan_en_gated(scan_en_gated),
     .group_clk(group_clk),
     .ahb_clk(ahb_clk),
     .core_rst_n(core_rst_n),
@@ -195,7 +207,7 @@ module llc_slice
     .clk(group_clk[GROUP_INTAKE]),
     .buffer_clk({group_clk[GROUP_WDAT_1], group_clk[GROUP_WDAT_0]}),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .bank_init_done(init_done),
     .link_ready(link_ready),
     .mesh_req_valid(mesh_req_valid),
@@ -252,7 +264,7 @@ module llc_slice
     .clk(group_clk[GROUP_XBAR]),
     .bank_clk(bank_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .link_ready(link_ready),
     .slice_id(slice_id),
     .ret_next(ret_next),
@@ -276,7 +288,7 @@ module llc_slice
     .clk(group_clk[GROUP_MEMIF]),
     .bank_clk(bank_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .link_ready(link_ready),
     .slice_id(slice_id),
     .miss_valid(miss_valid),
@@ -306,7 +318,7 @@ module llc_slice
   llc_wbchain u_wbchain (
     .clk(group_clk[GROUP_WBCHAIN]),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .link_ready(link_ready),
     .write_push(write_push),
     .write_bank(write_bank),
@@ -324,7 +336,7 @@ module llc_slice
     .clk(group_clk[GROUP_SNOOP]),
     .bank_clk(bank_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .link_ready(link_ready),
     .slice_id(slice_id),
     .snp_valid(snp_valid),
@@ -402,7 +414,7 @@ module llc_slice
   llc_subbank u_bank_0 (
     .clk(bank_clk[0]),
     .rst_n(bank_rst_n[0]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[0]),
     .scan_out(bank_scan_out[0]),
     .req_valid(req_valid[0]),
@@ -459,7 +471,7 @@ module llc_slice
   llc_subbank u_bank_1 (
     .clk(bank_clk[1]),
     .rst_n(bank_rst_n[1]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[1]),
     .scan_out(bank_scan_out[1]),
     .req_valid(req_valid[1]),
@@ -516,7 +528,7 @@ module llc_slice
   llc_subbank u_bank_2 (
     .clk(bank_clk[2]),
     .rst_n(bank_rst_n[2]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[2]),
     .scan_out(bank_scan_out[2]),
     .req_valid(req_valid[2]),
@@ -573,7 +585,7 @@ module llc_slice
   llc_subbank u_bank_3 (
     .clk(bank_clk[3]),
     .rst_n(bank_rst_n[3]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[3]),
     .scan_out(bank_scan_out[3]),
     .req_valid(req_valid[3]),
@@ -630,7 +642,7 @@ module llc_slice
   llc_subbank u_bank_4 (
     .clk(bank_clk[4]),
     .rst_n(bank_rst_n[4]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[4]),
     .scan_out(bank_scan_out[4]),
     .req_valid(req_valid[4]),
@@ -687,7 +699,7 @@ module llc_slice
   llc_subbank u_bank_5 (
     .clk(bank_clk[5]),
     .rst_n(bank_rst_n[5]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[5]),
     .scan_out(bank_scan_out[5]),
     .req_valid(req_valid[5]),
@@ -744,7 +756,7 @@ module llc_slice
   llc_subbank u_bank_6 (
     .clk(bank_clk[6]),
     .rst_n(bank_rst_n[6]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[6]),
     .scan_out(bank_scan_out[6]),
     .req_valid(req_valid[6]),
@@ -801,7 +813,7 @@ module llc_slice
   llc_subbank u_bank_7 (
     .clk(bank_clk[7]),
     .rst_n(bank_rst_n[7]),
-    .scan_en(scan_en),
+    .scan_en(scan_en_gated),
     .scan_in(bank_scan_in[7]),
     .scan_out(bank_scan_out[7]),
     .req_valid(req_valid[7]),

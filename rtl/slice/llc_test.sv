@@ -9,6 +9,7 @@ module llc_test
   input  logic                      hresetn,
   input  logic                      test_mode,
   input  logic                      scan_en,
+  input  logic                      scan_en_gated,    // scan_en and test_mode
 
   // CLOCKS
   output logic [GROUPS-1:0]         group_clk,
@@ -50,7 +51,7 @@ module llc_test
   llc_sync2 u_scan_en_sync (
     .clk(test_clk),
     .rst_n(test_rst_n),
-    .async_in(scan_en),
+    .async_in(scan_en_gated),
     .sync_out(scan_en_test)
   );
 
@@ -85,7 +86,7 @@ module llc_test
   for (genvar k = 0; k < GROUPS; k++) begin : g_phase
     llc_clock_gate u_phase_gate (
       .clk(phase[k]),
-      .enable(scan_en),
+      .enable(scan_en_gated),
       .test_enable(1'b0),
       .gated_clk(phase_gated[k])
     );
@@ -188,12 +189,13 @@ module llc_test
       localparam int FROM_GROUP = (FROM_BANK == BANKS) ? k : group_of_bank(FROM_BANK);
       logic latch_d;
 
-      // The latch behind the top segment takes its D through an AND with scan_en. Scan insertion splices the
-      // segment in at the gate's A pin, so outside shift the latch loads 0 in the RTL and in the netlist alike.
+      // The latch behind the top segment takes its D through an AND with the gated scan enable. Scan insertion
+      // splices the segment in at the gate's A pin, so outside shift the latch loads 0 in the RTL and in the
+      // netlist alike.
       if (FROM_BANK == BANKS) begin : g_top
         AND2x2_ASAP7_75t_R u_gate (
           .A(segment_out[j]),
-          .B(scan_en),
+          .B(scan_en_gated),
           .Y(latch_d)
         );
       end else begin : g_bank
