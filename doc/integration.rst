@@ -147,7 +147,7 @@ The chain ends are idle outside shift, and half a core period only keeps them ti
 Resets
 ------
 
-Both resets are asserted asynchronously at the pin and released inside the slice through two-flop synchronizers in each domain they reach. ``hresetn`` must be released synchronously to ``hclk``, so that the AHB slave leaves reset on the same edge as the master.
+``rst_n`` may be asserted at any time and acts at the next ``clk`` edge, so ``clk`` runs while it is low. ``hresetn`` acts on the AHB slave at once. Both are released inside the slice through two-flop synchronizers in each domain they reach. ``hresetn`` must be released synchronously to ``hclk``, so that the AHB slave leaves reset on the same edge as the master.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ Clocks and resets
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, acting at the next ``clk`` edge
    * - ``hclk``
      - in
      - 1
@@ -69,7 +69,7 @@ Link control
      - 1
      - the same for the memory channels
 
-Both rise together once every sub-bank has initialised after ``rst_n``, and fall while ``rst_n`` is asserted. The restart rules are under Resets.
+Both rise together once every sub-bank has initialised after ``rst_n``, and fall at the first ``clk`` edge at which ``rst_n`` is low. The restart rules are under Resets.
 
 Addresses
 ---------
@@ -145,7 +145,7 @@ Every message takes one credit of its virtual channel. The slice hands out 4 cre
      - reserved
      - 0, ignored
 
-PutM and OwnerData carry a line, which follows on ``mesh_wdat`` in the same channel. Any other opcode on either channel is ignored, and its credit is returned.
+PutM and OwnerData carry a line, which follows on ``mesh_wdat`` in the same channel. Any other opcode on either channel is ignored, and its credit is returned. So is a PutM on channel 1 or an OwnerData on channel 0, and no line follows it on ``mesh_wdat``.
 
 Mesh write data channel
 -----------------------
@@ -261,7 +261,7 @@ Mesh snoop channel
      - 1 when ``dest`` is a sharer group, 0 when it is a core
    * - ``[10:4]``
      - ``dest``
-     - core, or group in ``[7:4]`` (group ``g`` is cores ``8g`` to ``8g + 7``)
+     - core, or group in ``[7:4]`` with ``[10:8]`` 0 (group ``g`` is cores ``8g`` to ``8g + 7``)
    * - ``[16:11]``
      - ``txn``
      - transaction, returned in the answer
@@ -272,7 +272,7 @@ Mesh snoop channel
      - reserved
      - 0
 
-Snoops and returns travel on different channels, so a snoop may reach a core before the DataS or DataM that ended the previous transaction of its line. A core that has a GetS open and receives Inv uses the coming DataS once and then drops the line. A core that has a GetM open and receives a forward or BackInv holds it until its DataM has arrived, and then answers.
+Snoops and returns travel on different channels, so a snoop may reach a core before the DataS or DataM that ended the previous transaction of its line. The mesh need not keep order within ``mesh_snp`` or within ``mesh_rdat`` either. A core that has a GetS open and receives Inv uses the coming DataS once and then drops the line. A core that has a GetM open and receives a forward or BackInv holds it until its DataM has arrived, and then answers.
 
 Inv and BackInv to a group reach every core of the group, and the mesh answers each with exactly one InvAck after every core of the group has dropped the line. FwdGetS, FwdGetM and BackInv to a core go to the owner, which answers with OwnerData carrying its line. The owner keeps a shared copy after FwdGetS and drops the line after FwdGetM and BackInv. An owner whose PutM is still in flight answers the same way from its writeback copy.
 
@@ -327,7 +327,7 @@ Memory channels
      - 1
      - one flit credit returned by memory
 
-Every Read is answered with one fill of two flits in consecutive cycles, flit 0 first. Fills have no flow control: the slice reserves space for the fill before it sends the Read, and accepts a fill flit in every cycle. Fills may return in any order. A Write takes one request credit and its line two flit credits. The data of Writes leaves in the order of the Write requests, no earlier than its request. The ``txn`` of a Write is 0. Memory must serve the requests to one line in the order they arrive on ``mem_req``, so a Read that follows a Write of the same line returns the written data. The slice sends that Read only after the Write's data has left. A fill whose ``txn`` has no Read outstanding is dropped and counted in ``STALE_FILLS``. Fills that arrive while ``mem_ready`` is low are dropped and not counted.
+Every Read is answered with one fill of two flits in consecutive cycles, flit 0 first. Fills have no flow control: the slice reserves space for the fill before it sends the Read, and accepts a fill flit in every cycle. Fills may return in any order. A Write takes one request credit and its line two flit credits. The data of Writes leaves in the order of the Write requests, no earlier than its request. The ``txn`` of a Write is 0. Memory must serve the requests to one line in the order they arrive on ``mem_req``, so a Read that follows a Write of the same line returns the written data. The slice sends that Read only after the Write's data has left. A fill whose ``txn`` has no Read outstanding (from two cycles before the Read is on ``mem_req`` until flit 1 of its fill) is dropped and counted in ``STALE_FILLS``. Fills that arrive while ``mem_ready`` is low are dropped and not counted.
 
 AHB-Lite slave
 --------------
@@ -380,7 +380,7 @@ AHB-Lite slave
      - 32
      - read data
 
-Every access crosses to the ``clk`` domain and back, so the data phase lasts several ``hclk`` cycles. ``ahb_hreadyout`` is high while ``hresetn`` is asserted. An access that starts in the two ``hclk`` cycles after its release, while the slave's own reset is still being released, is held with wait states and then served. A word access to a mapped, word-aligned address completes with OKAY. An access of another size, to an unaligned or unmapped address, or one that starts or is pending while the ``clk`` logic is in reset, ends with ERROR and changes nothing. Writes to read-only registers and to read-only bits are ignored. Reserved bits read 0.
+Every access crosses to the ``clk`` domain and back, so the data phase lasts several ``hclk`` cycles. ``ahb_hreadyout`` is high while ``hresetn`` is asserted. The master's first address phase comes at the earliest in the cycle after the first ``hclk`` edge that samples ``hresetn`` high. An access that starts in that cycle or the next, while the slave's own reset is still being released, is held with wait states and then served. A word access to a mapped, word-aligned address completes with OKAY. An access of another size, to an unaligned or unmapped address, or one that starts or is pending while the ``clk`` logic is in reset, ends with ERROR and changes nothing. Writes to read-only registers and to read-only bits are ignored. Reserved bits read 0.
 
 Registers
 ---------
@@ -402,7 +402,7 @@ Registers
      - ``SLICE_ID``
      - RW
      - 0
-     - ``[6:0]`` slice number, used to rebuild line addresses
+     - ``[6:0]`` slice number, used to rebuild line addresses; written after ``rst_n`` and before the first request
    * - ``0x08``
      - ``STATUS``
      - RO
@@ -412,7 +412,7 @@ Registers
      - ``TS_INTERVAL``
      - RW
      - 1024
-     - ``[15:0]`` slice accesses (GetS, GetM and PutM taken from ``mesh_req``) per timestamp step; a value below 256 acts as 256
+     - ``[15:0]`` slice accesses (GetS, GetM and PutM taken from ``mesh_req``) per timestamp step; a value below 256 acts as 256; a count already at or past a newly written value steps at the next access
    * - ``0x10``
      - ``FB_INTERVAL``
      - RW
@@ -519,7 +519,7 @@ Requests are served as follows. A request to a line with a transaction open wait
      - drop the line, PutAck
      - unchanged
 
-A miss sends a Read to memory and, in parallel, makes room for the line. Making room may evict a valid line: a line held by cores is first taken back with BackInv (to the owner, or to each sharer group), and a Dirty line, or one whose owner answered with data, is written to memory. The evicted line is gone from the slice before its writeback leaves. The new line's state is set when its response is sent, and a requester receives its data only after every Inv, FwdGetM or BackInv that the transaction needed has been answered.
+A miss sends a Read to memory and, in parallel, makes room for the line. Making room may evict a valid line: a line held by cores is first taken back with BackInv (to the owner, or to each sharer group), and a Dirty line, or one whose owner answered with data, is written to memory. The evicted line is gone from the slice before its writeback leaves. The new line's state is set when its response is sent. A requester receives its data only after every Inv and FwdGetM of its own transaction has been answered. The BackInvs of a line evicted to make room may still be open, and that line stays busy until they are answered and any Write data of it has left.
 
 Ordering
 --------
@@ -552,7 +552,7 @@ The slice accepts a request in every cycle while it has credits, and returns a l
 Resets
 ------
 
-The two resets are asserted asynchronously at their pins and are released inside the slice through two-flop synchronizers. ``hresetn`` must be released synchronously to ``hclk``, as AHB systems do, so that the slave leaves reset on the same edge as the master. Each is also synchronized into the other domain, because the register handshake between ``hclk`` and ``clk`` is reset as one unit.
+``rst_n`` may be asserted at any time and acts at the next ``clk`` edge, so ``clk`` runs while it is low. ``hresetn`` acts on the AHB slave at once. Both are released inside the slice through two-flop synchronizers. ``hresetn`` must be released synchronously to ``hclk``, as AHB systems do, so that the slave leaves reset on the same edge as the master. Each is also synchronized into the other domain, because the register handshake between ``hclk`` and ``clk`` is reset as one unit.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,26 @@ Storage
 
 The macros read before they write, give their data one cycle after the address, and have no write mask. Their output is undefined in a cycle after a cycle without a read, so the design never relies on it holding.
 
-Way ``w`` indexes its arrays with ``index_w = idx ^ h_w(hi)``. Bit ``j`` of ``h_w`` is the parity of ``hi`` under row ``j`` of the way's matrix in ``llc_pkg``. A line found in way ``w`` at ``index_w`` with tag ``hi`` has ``idx = index_w ^ h_w(hi)``, and may move to way ``v`` at ``index_w ^ h_w(hi) ^ h_v(hi)``.
+Way ``w`` indexes its arrays with ``index_w = idx ^ h_w(hi)``. Bit ``j`` of ``h_w`` is the parity of ``hi`` under mask ``j`` of the way, from the table below (the masks of ``llc_pkg``). A line found in way ``w`` at ``index_w`` with tag ``hi`` has ``idx = index_w ^ h_w(hi)``, and may move to way ``v`` at ``index_w ^ h_w(hi) ^ h_v(hi)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hash
+     - input
+     - masks, bit 0 first
+   * - ``h_0``
+     - ``hi``, 22 bits
+     - ``26e6cc 03d66b 1c83af 17636e 23c49f 2734aa``
+   * - ``h_1``
+     - ``hi``, 22 bits
+     - ``2147d1 3b070b 34f334 2c39e5 1819d2 247af8``
+   * - ``h_2``
+     - ``hi``, 22 bits
+     - ``0d916a 397423 254b84 1239e8 267d0c 25c3d1``
+   * - ``h_3``
+     - ``hi``, 22 bits
+     - ``19a6b6 0cea53 2c39a1 239b3c 0c05bb 0922e3``
 
 Partition ports
 ---------------
@@ -49,7 +68,7 @@ All ports are synchronous to ``clk``. Credits are pulses: one cycle high returns
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the spine's reset pipeline, active low
+     - synchronous reset from the spine's reset pipeline, active low, for at least 16 cycles
    * - ``scan_en``
      - in
      - 1
@@ -227,8 +246,8 @@ Port rules
 ----------
 
 - The intake sends a GetS, GetM or PutM header only with a ``req_credit`` in hand (4 after reset) and a PutM only with a ``wdat_credit`` (2 after reset). InvAck and OwnerData need no credit, because the partition reserved room for them when it sent the snoop.
-- Core data on the write port comes in the order of the PutM and OwnerData headers delivered to this partition, flit 0 first. A line may arrive before or after its header.
+- Core data on the write port comes in the order of the PutM and OwnerData headers delivered to this partition, flit 0 first. A line may arrive before or after its header. A PutM line comes before its header only while the intake holds the ``wdat_credit`` that the header will take.
 - A return is announced by ``ret_next`` one cycle ahead and then occupies ``ret_valid`` for two consecutive cycles (DataS and DataM) or one (PutAck). The partition starts a return only with a ``ret_credit`` in hand (one after reset). The spine's column stage buffers one return per partition and pulses ``ret_credit`` in the cycle after it grants that partition's return.
-- A Read or Write takes a ``miss_credit`` (2 after reset). The partition keeps the lines of its Writes in order and sends the oldest one's two flits on ``wb_valid`` and ``wb_data`` in the two cycles after ``wb_grant``.
+- A Read or Write takes a ``miss_credit`` (2 after reset). The partition keeps the lines of its Writes in order and sends the oldest one's two flits on ``wb_valid`` and ``wb_data`` in the two cycles after ``wb_grant``. ``wb_grant`` comes no earlier than the cycle after the Write's ``miss_valid``, and at least two cycles after the previous ``wb_grant``.
 - A snoop takes a ``snp_credit`` (2 after reset).
 - Every output is driven low in reset and until ``init_done``, except ``init_done`` itself and the credits, and no credit is returned before ``init_done``.

@@ -37,7 +37,7 @@ Levels, modes and names
    * - clocks
      - ``clk`` 1.25 ns, ``hclk`` 2.5 ns (asynchronous), ``test_clk`` 2.0 ns (shift only), ``shift_ph0`` to ``shift_ph3`` 8.0 ns, 2 ns apart
    * - resets
-     - ``rst_n`` and ``hresetn``, active low, asynchronous at the pin
+     - ``rst_n``, active low, acting at the next ``clk`` edge; ``hresetn``, active low, acting on the AHB slave at once
 
 Inside a partition the one clock port is ``clk``. It carries the core clock in ``func`` and ``capture`` and the partition's shift phase in ``shift``.
 

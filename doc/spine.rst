@@ -279,7 +279,7 @@ Timestamp and feedback
 - ``OCCUPANCY[p]``, which adds the inserts and subtracts the evictions of that cache partition reported in each cycle,
 - ``SCALE[p]``, from 1 to 15, 4 after reset.
 
-It also counts misses. Each time the count reaches ``FB_INTERVAL`` (1 if 0), every factor moves one step toward its target. A factor rises when ``OCCUPANCY[p]`` is above ``TARGET[p]``, so the lines of that cache partition look more futile, falls when it is below, and stays at 1 or 15 at the ends of its range. The remainder of the count is kept, and at most one step is taken per cycle. The comparisons with the targets and the effective interval are registered, so a step uses values one cycle old. The four factors go to every partition on ``scale``.
+It also counts misses. Each time the count reaches ``FB_INTERVAL`` (1 if 0), every factor moves one step toward its target. A factor rises when ``OCCUPANCY[p]`` is above ``TARGET[p]``, so the lines of that cache partition look more futile, falls when it is below, and stays at 1 or 15 at the ends of its range. The remainder of the count is kept, and at most one step is taken per cycle. The comparisons with the targets and the effective interval are registered, so a step uses values one cycle old. The four factors go to every partition on ``scale``. The factors steer each ``OCCUPANCY`` toward its ``TARGET``. How close it settles depends on the traffic and is not specified.
 
 The per-cycle counts of ``ev_hit`` and ``ev_miss`` over all partitions also go to the register file, which adds them into ``HITS`` and ``MISSES``.
 

@@ -148,7 +148,7 @@ In ``func`` and ``capture`` the lockup latches still drive the partitions' ``sca
 Three more exceptions in ``constraints/llc_slice.sdc`` follow from the test procedure:
 
 - In ``shift`` the D checks of the top's scan flops are false paths. With ``scan_en`` high every scan flop loads SI, but the kit's scan flop Liberty puts no SE condition on its D checks, so without the exception hold from the ``hclk`` domain into group 0 reads several hundred picoseconds short on D pins that no shift edge loads. ``make scan-enable-proof`` checks the premise on the top's netlist: the SE pin of every scan flop takes ``u_scan_enable_gate``, the AND of ``scan_en`` and ``test_mode``, through buffers alone. The phase generator and the reset synchronizers are plain flops and keep their checks.
-- In ``shift`` both reset pins are false paths, since they stay released while ``scan_en`` is high.
+- In ``shift``, as in ``capture``, the reset pins' paths to outputs are false paths. Their paths into registers keep the 1.25 ns bound.
 - In ``capture`` the reset pins' paths to outputs are false paths: the tester applies the reset pins before the capture pulses and strobes the outputs after them, at its own rate. In test mode ``hresetn`` reaches ``ahb_hreadyout`` through the reset bypass.
 
 In ``shift`` the ``hclk`` domain's tree, behind its own mux, is far shorter than group 0's. ``shift_ahb`` is a combinational generated clock on that mux's output, so the AHB ports are timed against the AHB registers' own mean arrival, as they are against ``hclk``'s in ``func``. Its paths to group 0 are timed as synchronous, and the chain crosses on ``scan_ahb_lockup``.

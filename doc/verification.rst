@@ -323,9 +323,6 @@ Known misses
 - Order between lines of one sub-bank is checked only in the ``protocol`` case of a blocked head.
 - A Write of a clean line is not flagged, and the victim choice is checked only in the age sweep case, in the full slice and by the trend of OCCUPANCY.
 - Order between sub-banks on ``mem_req`` and ``mesh_snp`` is not checked, since the specification leaves it free.
-- No partner hands out more than 16 credits. The specification sets no upper bound on the credits of ``mesh_rdat``, ``mesh_snp``, ``mem_req`` and ``mem_wb``.
+- No partner hands out more than 16 credits.
 - The sweep race of R4 depends on timing that the bench cannot see, so a pass does not prove its absence.
-- Fills that arrive while ``mem_ready`` is low may or may not be counted in STALE_FILLS.
 - ``test_mode`` and ``scan_en`` stay low; the scan chains belong to the scan shift simulation.
-
-The bench also rests on two points that the interface specification does not state yet: that a snoop may pass the return that ended the previous transaction of its line, and that memory keeps a Read behind an earlier Write of the same line. Which messages count as accesses for TS_NOW is not stated either, so TS_NOW is checked only where GetS alone arrive.
