@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Front-end sign-off of both levels with mutants and coverage, the partition through global placement
 # with its early checks and floorplan targets, and the top's early checks on
-# its synthesized netlist against estimated partition views.
+# its synthesized netlist against estimated partition views, with its reset crossings.
 
 CI_OUT := build/signoff
 CI_STITCH := build/ci_stitch
@@ -31,6 +31,8 @@ ci-slice:
 	$(MAKE) slice-stub
 	$(MAKE) slice-synth SLICE_PARTITION_DIR=build/llc_slice_stub
 	signoff run signoff/llc_slice.toml -D partition=build/llc_slice_stub --early $(SLICE_BUILD)/1_synth.v --out $(CI_OUT)/ci_slice_early
+	$(MAKE) reset-crossings RESET_CROSSING_NETLIST=$(SLICE_BUILD)/1_synth.v \
+	  RESET_CROSSING_PARTITION_LIB=build/llc_slice_stub/llc_subbank_tt.lib
 
 # Each own check must fail on its bad input.
 ci-selftest: ci-subbank
@@ -50,3 +52,4 @@ ci-selftest: ci-subbank
 	$(MAKE) icg-liberty-selftest
 	$(MAKE) view-checks-selftest
 	$(MAKE) stream-selftest
+	$(MAKE) reset-crossings-selftest

@@ -7,7 +7,7 @@ RESET_CROSSING_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RESET_CROSSING_LIBS = \
   $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(RESET_CROSSING_KIT)/asap7sc7p5t_$(group)_*VT_TT_*))
 RESET_CROSSING_OPTIONS = --top llc_slice --reset rst_n=clk --reset hresetn=hclk --clock test_clk \
-  --constant test_mode=0 --constant scan_en=0
+  --constant test_mode=0
 
 .PHONY: reset-crossings reset-crossings-selftest
 

@@ -43,7 +43,7 @@ signoff: deps
 	$(MAKE) slice-gds || failed="$$failed slice-gds"; \
 	wait; \
 	scripts/signoff_level.sh llc_slice $(SIGNOFF_JOBS) $(SIGNOFF_LOGS) "$(SIGNOFF_ARGS)" $(SIGNOFF_SLICE_INPUTS) & \
-	for step in floorplan-final scan-sim scan-in-proof scan-enable-proof xcheck shift-ir; do \
+	for step in floorplan-final scan-sim scan-in-proof scan-enable-proof reset-crossings xcheck shift-ir; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	wait; \

@@ -4,8 +4,7 @@ set -u -o pipefail
 cases=$(dirname "$0")
 work=$WORK_DIR
 libs=("$@")
-options=(--top llc_slice --reset rst_n=clk --reset hresetn=hclk --clock test_clk --constant test_mode=0
-  --constant scan_en=0)
+options=(--top llc_slice --reset rst_n=clk --reset hresetn=hclk --clock test_clk --constant test_mode=0)
 missed=()
 mkdir -p "$work"
 
