@@ -362,7 +362,7 @@ class Proof:
         self.netlist = netlist
         self.cells = cells
         self.visited = set()
-        self.enable_depth = {}
+        self.sources = {}
 
     def direction(self, instance, pin):
         """Direction of a pin seen from its net: 'drives', 'loads', or an error message."""
@@ -414,33 +414,38 @@ class Proof:
             raise ProofError("%s/%s (%s) is not connected" % (instance, pin, cell))
         return net
 
-    def scan_enable_depth(self, instance):
-        """Buffers between the port scan_en and the SE pin of a flop."""
-        net = self.netlist.pins[instance].get("SE")
+    def source(self, instance, pin):
+        """The first driver behind an input pin that is not a buffer, the net it drives, and the buffers between."""
+        net = self.netlist.pins[instance].get(pin)
         if net is None:
-            raise ProofError("SE of %s is not connected" % instance)
+            raise ProofError("%s of %s is not connected" % (pin, instance))
         trail = []
-        while net not in self.enable_depth:
+        while net not in self.sources:
             if len(trail) > len(self.netlist.connections):
-                raise ProofError("SE of %s sits on a loop of buffers" % instance)
-            (driver, pin), _ = self.driver_and_loads(net)
-            if driver == "port scan_en":
-                self.enable_depth[net] = 0
+                raise ProofError("%s of %s sits on a loop of buffers" % (pin, instance))
+            (driver, driver_pin), _ = self.driver_and_loads(net)
+            cell = None if driver.startswith("port ") else self.netlist.cells[driver]
+            if cell is None or cell != "assign" and single_input_sense(self.cells[cell]) != "buffer":
+                self.sources[net] = (driver, driver_pin, net, 0)
                 break
-            if driver.startswith("port "):
-                raise ProofError("SE of %s: net %s comes from the input port %s, not scan_en" % (
-                    instance, net, driver[5:]))
-            cell = self.netlist.cells[driver]
-            if cell != "assign" and single_input_sense(self.cells[cell]) != "buffer":
-                raise ProofError("SE of %s: net %s is driven by %s/%s (%s), which is not a buffer" % (
-                    instance, net, driver, pin, cell))
             trail.append((net, 0 if cell == "assign" else 1))
             net = self.input_net(driver)
-        depth = self.enable_depth[net]
+        driver, driver_pin, driven, depth = self.sources[net]
         for name, step in reversed(trail):
             depth += step
-            self.enable_depth[name] = depth
-        return depth
+            self.sources[name] = (driver, driver_pin, driven, depth)
+        return self.sources[self.netlist.pins[instance][pin]]
+
+    def buffer_depth(self, instance, pin, root):
+        """Buffers between the root, an input port or the output of an instance, and an input pin."""
+        driver, driver_pin, net, depth = self.source(instance, pin)
+        if driver == root:
+            return depth
+        if driver.startswith("port "):
+            raise ProofError("%s of %s: net %s comes from the input port %s, not %s" % (
+                pin, instance, net, driver[5:], root[5:] if root.startswith("port ") else "the output of " + root))
+        raise ProofError("%s of %s: net %s is driven by %s/%s (%s), which is not a buffer" % (
+            pin, instance, net, driver, driver_pin, self.netlist.cells[driver]))
 
     def prove_port(self, port):
         """Every SI pin reached from the port, with buffers on the way and on its SE, or a ProofError."""
@@ -469,7 +474,7 @@ class Proof:
                 reason = masked_by_scan_enable(self.cells[cell], pin)
                 if reason:
                     raise ProofError("%s reaches %s/%s (%s), and %s" % (port, instance, pin, cell, reason))
-                reached.append((instance, pin, depth, self.scan_enable_depth(instance)))
+                reached.append((instance, pin, depth, self.buffer_depth(instance, "SE", "port scan_en")))
         return reached
 
     def unparsed_on_proof(self):
@@ -484,17 +489,26 @@ class ProofError(Exception):
     pass
 
 
-def prove_scan_enables(netlist, cells, proof):
-    """Failures, and the buffer depths from scan_en, for the SE pin of every scan flop of the module."""
-    failures, depths = [], []
+def prove_scan_enables(netlist, cells, proof, root, enable_pins):
+    """Failures, and the buffer depths from the root, for the SE pin of every scan flop of the module and for
+    every input pin of the module's instances named in enable_pins."""
+    failures, depths, pin_depths = [], [], []
     for instance, cell in sorted(netlist.cells.items()):
+        library = cells.get(cell)
+        enable_inputs = [pin for pin in enable_pins if library and library.directions.get(pin) == "input"]
         # Tap and fill cells connect to nothing in the netlist and cannot hold state.
-        if cell == "assign" or not netlist.pins.get(instance):
+        if cell == "assign" or not netlist.pins.get(instance) and not enable_inputs:
             continue
         if cell not in cells:
             failures.append("cell %s of %s is in no Liberty file read" % (cell, instance))
             continue
-        library = cells[cell]
+
+        for pin in enable_inputs:
+            try:
+                pin_depths.append(proof.buffer_depth(instance, pin, root))
+            except (ProofError, ValueError) as error:
+                failures.append(str(error))
+
         is_scan_flop = library.state == "ff" and "SE" in library.directions and "SI" in library.directions
         if is_scan_flop != cell.startswith("SDF"):
             failures.append("%s (%s) is %sa flop with SE and SI, against its name" % (
@@ -503,12 +517,58 @@ def prove_scan_enables(netlist, cells, proof):
         if not is_scan_flop:
             continue
         try:
-            depths.append(proof.scan_enable_depth(instance))
+            depths.append(proof.buffer_depth(instance, "SE", root))
         except (ProofError, ValueError) as error:
             failures.append(str(error))
     if not depths and not failures:
         failures.append("the module has no scan flops")
-    return failures, depths
+    if enable_pins and not pin_depths and not failures:
+        failures.append("no instance of the module has an input pin %s" % " or ".join(enable_pins))
+    return failures, depths, pin_depths
+
+
+def prove_enable_gate(netlist, cells, proof, gate):
+    """Failures, the gate's function, and the port, net and buffer depth behind each of its inputs."""
+    cell = netlist.cells[gate]
+    if cell not in cells:
+        return ["cell %s of %s is in no Liberty file read" % (cell, gate)], None, {}
+
+    # Gate function
+    library = cells[cell]
+    inputs = sorted(pin for pin, direction in library.directions.items() if direction == "input")
+    outputs = [pin for pin, direction in library.directions.items() if direction == "output"]
+    functions = "; ".join("%s = %s" % (pin, library.functions.get(pin, "no function")) for pin in outputs)
+    try:
+        tree, names = parse_function(library.functions[outputs[0]])
+        table = [evaluate(tree, dict(zip(inputs, values))) for values in itertools.product((0, 1), repeat=2)]
+        is_and = not library.state and len(inputs) == 2 and len(outputs) == 1 and names == set(inputs) and \
+            table == [0, 0, 0, 1]
+    except (IndexError, KeyError, ValueError):
+        is_and = False
+    if not is_and:
+        return ["%s (%s) is not the AND of exactly two inputs: %s" % (gate, cell, functions or "no output")], None, {}
+
+    # Gate inputs
+    failures, sources = [], {}
+    for pin in inputs:
+        try:
+            driver, driver_pin, net, depth = proof.source(gate, pin)
+        except (ProofError, ValueError) as error:
+            failures.append(str(error))
+            continue
+        if not driver.startswith("port "):
+            failures.append("%s of %s: net %s is driven by %s/%s (%s), which is not a buffer" % (
+                pin, gate, net, driver, driver_pin, netlist.cells[driver]))
+            continue
+        sources[pin] = (driver[5:], net, depth)
+    controls = {"scan_en", "test_mode"}
+    for pin, (port, net, _) in sorted(sources.items()):
+        others = [sources[other][0] for other in inputs if other != pin and other in sources]
+        wanted = controls - set(others) if set(others) <= controls else controls
+        if port not in wanted:
+            failures.append("%s of %s: net %s comes from the input port %s, not %s" % (
+                pin, gate, net, port, " or ".join(sorted(wanted))))
+    return failures, library.functions[outputs[0]], sources
 
 
 def span(values):
@@ -518,12 +578,20 @@ def span(values):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", action="extend", required=True)
     parser.add_argument("--top", default="llc_subbank")
     parser.add_argument("--scan-enables", action="store_true",
                         help="prove instead that the SE pin of every scan flop (every SDF* cell) is buffered "
                              "from scan_en")
+    parser.add_argument("--enable-gate", metavar="INSTANCE",
+                        help="with --scan-enables, trace every SE to the output of this instance instead, and prove "
+                             "that it is the AND of scan_en and test_mode")
+    parser.add_argument("--enable-pins", nargs="+", default=[], metavar="PIN",
+                        help="with --scan-enables, trace these input pins of every instance whose cell has them "
+                             "as well")
     arguments = parser.parse_args()
+    if (arguments.enable_gate or arguments.enable_pins) and not arguments.scan_enables:
+        parser.error("--enable-gate and --enable-pins need --scan-enables")
 
     try:
         cells = read_liberty(arguments.liberty)
@@ -535,21 +603,51 @@ def main():
 
     if arguments.scan_enables:
         proof = Proof(netlist, cells)
-        if netlist.ports.get("scan_en") != "input":
-            failures, depths = ["%s has no input port scan_en" % arguments.top], []
-        else:
-            failures, depths = prove_scan_enables(netlist, cells, proof)
+        gate = arguments.enable_gate
+        root = gate or "port scan_en"
+        failures, function, sources = [], None, {}
+        depths, pin_depths = [], []
+        for port in ("scan_en", "test_mode") if gate else ("scan_en",):
+            if netlist.ports.get(port) != "input":
+                failures.append("%s has no input port %s" % (arguments.top, port))
+        # Without the gate every trace would fail on its missing output, so report the gate alone.
+        if gate and not failures and netlist.cells.get(gate, "assign") == "assign":
+            failures.append("%s has no instance %s" % (arguments.top, gate))
+        if not failures:
+            if gate:
+                failures, function, sources = prove_enable_gate(netlist, cells, proof, gate)
+            more, depths, pin_depths = prove_scan_enables(netlist, cells, proof, root, arguments.enable_pins)
+            failures += more
         statement = proof.unparsed_on_proof()
         if statement:
             failures.append("unparsed statement on the nets of the proof: %s" % statement)
         for failure in failures:
             print("FAIL %s" % failure)
         if failures:
-            print("SCAN ENABLE PROOF FAIL: %d failures, %d scan flops proved" % (len(failures), len(depths)))
+            print("SCAN ENABLE PROOF FAIL: %d failures, %d scan flops%s proved" % (
+                len(failures), len(depths),
+                " and %d %s pins" % (len(pin_depths), " or ".join(arguments.enable_pins)) if arguments.enable_pins
+                else ""))
             return 1
-        print("scan flops %d, buffers from scan_en to SE %s" % (len(depths), span(depths)))
-        print("SCAN ENABLE PROOF PASS: the SE pin of every scan flop of %s is buffered from scan_en, so with "
-              "scan_en at 1 every one of them loads SI and its D pin changes no state." % arguments.top)
+
+        if not gate:
+            print("scan flops %d, buffers from scan_en to SE %s" % (len(depths), span(depths)))
+            print("SCAN ENABLE PROOF PASS: the SE pin of every scan flop of %s is buffered from scan_en, so with "
+                  "scan_en at 1 every one of them loads SI and its D pin changes no state." % arguments.top)
+            return 0
+        pins = " or ".join(arguments.enable_pins)
+        inputs = ", ".join("%s from %s (buffer depth %d)" % (pin, port, depth)
+                           for pin, (port, _, depth) in sorted(sources.items()))
+        print("%s (%s) = %s, %s" % (gate, netlist.cells[gate], function, inputs))
+        print("scan flops %d, buffers from %s to SE %s" % (len(depths), gate, span(depths)))
+        if pin_depths:
+            print("%s pins %d, buffers from %s to %s %s" % (pins, len(pin_depths), gate, pins, span(pin_depths)))
+        print("SCAN ENABLE PROOF PASS: the SE pins of %d scan flops (buffer depth %s)%s of %s are buffered from "
+              "%s, whose output is scan_en AND test_mode, so every one of them is 0 while test_mode is low and 1 "
+              "in shift, where every scan flop loads SI and its D pin changes no state." % (
+                  len(depths), span(depths),
+                  " and the %s pins of %d instances (buffer depth %s)" % (pins, len(pin_depths), span(pin_depths))
+                  if pin_depths else "", arguments.top, gate))
         return 0
 
     failures = []
