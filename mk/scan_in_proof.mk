@@ -22,8 +22,10 @@ scan-in-proof-selftest:
 	@WORK_DIR=$(SCAN_IN_PROOF_BUILD)/selftest tests/cases/scan_in_proof/selftest.sh $(SCAN_IN_PROOF_LIBS)
 
 # SCAN ENABLE PROOF
-# The top's scan flops must all take SE from scan_en through buffers alone. The false path to their D pins in
-# shift mode (constraints/llc_slice.sdc) rests on this proof.
+# The SE pin of every scan flop of the top and the scan_en pin of every partition must take u_scan_enable_gate's
+# output through buffers alone, and that gate must be the AND of scan_en and test_mode, each through buffers alone.
+# Every one of them is then 0 in func and capture and 1 in shift. The false path to the D pins of the top's scan
+# flops in shift mode (constraints/llc_slice.sdc) rests on this proof.
 SCAN_ENABLE_PROOF_NETLIST ?= build/llc_slice/final.v
 SCAN_ENABLE_PROOF_PARTITION_LIB ?= build/llc_subbank/views/llc_subbank_tt.lib
 
@@ -31,4 +33,5 @@ SCAN_ENABLE_PROOF_PARTITION_LIB ?= build/llc_subbank/views/llc_subbank_tt.lib
 scan-enable-proof:
 	@mkdir -p $(SCAN_IN_PROOF_BUILD)
 	@set -o pipefail; python3 scripts/scan_in_proof.py $(SCAN_ENABLE_PROOF_NETLIST) --top llc_slice --scan-enables \
+	  --enable-gate u_scan_enable_gate --enable-pins scan_en \
 	  --liberty $(SCAN_IN_PROOF_LIBS) $(SCAN_ENABLE_PROOF_PARTITION_LIB) | tee $(SCAN_IN_PROOF_BUILD)/scan_enables.txt
