@@ -25,7 +25,8 @@ scan-in-proof-selftest:
 # The SE pin of every scan flop of the top and the scan_en pin of every partition must take u_scan_enable_gate's
 # output through buffers alone, and that gate must be the AND of scan_en and test_mode, each through buffers alone.
 # Every one of them is then 0 in func and capture and 1 in shift. The false path to the D pins of the top's scan
-# flops in shift mode (constraints/llc_slice.sdc) rests on this proof.
+# flops in shift mode (constraints/llc_slice.sdc) rests on this proof, and with scan-in-proof so do the false
+# paths through the partitions' scan_in pins in func and capture (constraints/llc_slice_scan.sdc).
 SCAN_ENABLE_PROOF_NETLIST ?= build/llc_slice/final.v
 SCAN_ENABLE_PROOF_PARTITION_LIB ?= build/llc_subbank/views/llc_subbank_tt.lib
 

@@ -73,7 +73,8 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases; the partition's run goes on beside the top's build, the own checks follow the top's run (beside it the machine's 47 GB ran out), the output is in `build/logs`, and `SIGNOFF_ARGS=--release` applies the release bars (the command records figures only in a run without them) |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
-| `make scan-enable-proof` | the netlist proof behind the shift-mode false paths to the D pins of the top's scan flops |
+| `make scan-enable-proof` | the netlist proof that every SE pin of the top and every partition's `scan_en` take `u_scan_enable_gate`, the AND of `scan_en` and `test_mode`; the shift-mode false paths to the D pins of the top's scan flops and, with `scan-in-proof`, the false paths into the partitions' scan inputs rest on it |
+| `make reset-crossings` | the check that a synchronized reset, whose assertion is asynchronous, steers no register of another clock that it does not reset (sign-off's crossing check does not judge reset assertions) |
 | `make flat-timing`, `make shift-ir` | flat timing of both levels in every mode at SS and FF, on Liberty copies whose clock gates pass the rising edge with the test enable held (`make icg-liberty`); static IR drop in shift per 2 ns window at each level, and the sum of both levels' worst drops against the slice's 3% |
 | `make view-boundary` | the top's worst boundary slacks on each partition copy as read through a set of partition views (`VIEW_BOUNDARY_VIEWS`), to set against flat timing's boundary table |
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, constraints by mode, pin order, chain and phase maps) in build/handoff |
