@@ -94,7 +94,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=protocol",
-      "+test=capacity"
+      "+test=capacity",
+      "+test=scan_enable"
     ]
   },
   "spec": "doc/interface.rst",

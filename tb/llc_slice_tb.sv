@@ -2350,6 +2350,122 @@ module llc_slice_tb;
     check_counters();
   endtask
 
+  // SCAN ENABLE IN FUNCTIONAL MODE
+  task automatic expect_reads(int count, string what);
+    if (model.reads - read_mark != count) begin
+      model.fail($sformatf("%s: %0d Reads, expected %0d", what, model.reads - read_mark, count));
+    end
+  endtask
+
+  task automatic wait_lines(int cores[$], line_t lines[$]);
+    foreach (lines[i]) begin
+      wait_core(cores[i], lines[i]);
+    end
+  endtask
+
+  // Functional traffic with test_mode low and scan_en high from time 0. +scan_en=0 runs the same traffic with
+  // scan_en low.
+  task automatic test_scan_enable();
+    int scan_level;
+    line_t lines[$];
+    line_t sent[$];
+    int cores[$];
+    scan_level = 1;
+    void'($value$plusargs("scan_en=%d", scan_level));
+    test_mode = 0;
+    scan_en = scan_level != 0;
+    cycle_limit = 40000;
+    u_mem.fill_delay_min = 20;
+    u_mem.fill_delay_max = 40;
+    power_on(7'h33);
+    note($sformatf("test_mode %0d scan_en %0d", test_mode, scan_en));
+
+    // four lines in every sub-bank
+    for (int i = 0; i < 32; i++) begin
+      lines.push_back(new_line(i % 8));
+    end
+
+    // GetS from three groups, one every four cycles
+    mark();
+    for (int round = 0; round < 3; round++) begin
+      foreach (lines[i]) begin
+        gets(40 * round + i, lines[i]);
+        cores.push_back(40 * round + i);
+        sent.push_back(lines[i]);
+        clocks(4);
+      end
+    end
+    wait_lines(cores, sent);
+    settle();
+    expect_reads(lines.size(), "GetS from three groups");
+    expect_no_snoops("GetS from three groups");
+
+    // GetM on lines shared by three groups, then PutM and GetS of the new value
+    mark();
+    cores.delete();
+    sent.delete();
+    for (int i = 0; i < 8; i++) begin
+      getm(120 + i, lines[i]);
+      cores.push_back(120 + i);
+      sent.push_back(lines[i]);
+      clocks(4);
+    end
+    wait_lines(cores, sent);
+    foreach (sent[i]) begin
+      putm(cores[i], sent[i]);
+      clocks(4);
+    end
+    wait_lines(cores, sent);
+    for (int i = 0; i < 8; i++) begin
+      gets(64 + i, sent[i]);
+      cores[i] = 64 + i;
+      clocks(4);
+    end
+    wait_lines(cores, sent);
+    settle();
+    expect_snoops(SNP_INV, 24, "GetM on lines shared by three groups");
+    expect_snoops(SNP_FWD_GETS, 0, "GetS on dirty lines");
+    expect_reads(0, "GetM, PutM and GetS");
+
+    // GetM on lines shared by three groups, then GetS on the owned lines
+    mark();
+    cores.delete();
+    sent.delete();
+    for (int i = 8; i < 16; i++) begin
+      getm(104 + i, lines[i]);
+      cores.push_back(104 + i);
+      sent.push_back(lines[i]);
+      clocks(4);
+    end
+    wait_lines(cores, sent);
+    foreach (sent[i]) begin
+      gets(72 + i, sent[i]);
+      cores[i] = 72 + i;
+      clocks(4);
+    end
+    wait_lines(cores, sent);
+    settle();
+    expect_snoops(SNP_INV, 24, "GetM on lines shared by three groups");
+    expect_snoops(SNP_FWD_GETS, 8, "GetS on owned lines");
+    expect_reads(0, "GetM and GetS on owned lines");
+    check_counters();
+
+    // random traffic on these lines and fresh ones
+    pool = lines;
+    default_traffic();
+    fresh_percent = 10;
+    getm_percent = 30;
+    putm_percent = 40;
+    run_traffic(4000);
+    settle();
+    check_counters();
+    reg_expect(REG_ID, ID_VALUE, "after traffic");
+    reg_expect(REG_SLICE_ID, 32'h33, "after traffic");
+    note($sformatf("%0d requests, %0d returns, %0d Reads, %0d Writes, %0d Inv, %0d FwdGetS, %0d FwdGetM, %0d BackInv",
+                   u_mesh.sent_requests, model.responses, model.reads, model.writes, model.snoops[SNP_INV],
+                   model.snoops[SNP_FWD_GETS], model.snoops[SNP_FWD_GETM], model.snoops[SNP_BACK_INV]));
+  endtask
+
   // TEST SELECTION
   initial begin
     model = new();
@@ -2370,6 +2486,7 @@ module llc_slice_tb;
       "random": test_random();
       "protocol": test_protocol();
       "capacity": test_capacity();
+      "scan_enable": test_scan_enable();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
