@@ -149,11 +149,99 @@ Two requests with the age sweep and all four layouts ran past 300 s, as did two 
 Results
 -------
 
-RESULTS_TABLE
+All nine runs end with "No error found" within the limit, in ``make model THREADS=2`` on the models of commit 8a9e57a. The times are the verifier's own, with two threads on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model and bounds
+     - states
+     - rules fired
+     - time (s)
+   * - ``messages_two_lines``
+     - message model, two lines, one slot
+     - 2,219,939
+     - 7,382,484
+     - 104
+   * - ``messages_two_slots``
+     - message model, two slots, queue depth 1
+     - 1,296,483
+     - 3,840,186
+     - 54
+   * - ``messages_three_cores``
+     - message model, three cores in groups of two, one line
+     - 159,640
+     - 397,759
+     - 5
+   * - ``pipeline_age``
+     - pipeline model, two requests, age sweep, layout 0
+     - 1,595,725
+     - 3,928,290
+     - 196
+   * - ``pipeline_age_single``
+     - pipeline model, one request, age sweep, layouts 0 to 3
+     - 296,273
+     - 671,068
+     - 27
+   * - ``pipeline_layouts``
+     - pipeline model, two requests, layouts 0 to 2
+     - 1,864,361
+     - 4,678,966
+     - 226
+   * - ``pipeline_evict_clean``
+     - pipeline model, two requests, layout 3, first line Clean
+     - 1,058,474
+     - 2,926,860
+     - 127
+   * - ``pipeline_evict_shared``
+     - pipeline model, two requests, layout 3, first line Shared
+     - 1,518,705
+     - 4,285,496
+     - 178
+   * - ``pipeline_evict_owned``
+     - pipeline model, two requests, layout 3, first line owned
+     - 2,139,080
+     - 6,166,296
+     - 248
 
 The fault variants each break one rule and must fail.
 
-FAULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - fault variant
+     - broken rule
+     - the verifier's error
+   * - ``messages_gets_hit_unanswered``
+     - a GetS at the head of the queue is never served
+     - liveness property "every request can complete" violated
+   * - ``messages_load_keeps_revoked_line``
+     - a core keeps the line of a load that an Inv revoked
+     - invariant "a core copy is held by the slice" failed
+   * - ``messages_read_passes_write``
+     - memory lets a Read pass an earlier Write of its line
+     - fill returns stale data
+   * - ``messages_shared_wdat_credit``
+     - OwnerData lines share the ``mesh_wdat`` credits of PutM
+     - deadlock
+   * - ``pipeline_age_write_not_cancelled``
+     - an age write goes ahead after its word was touched
+     - age write over a newer tag or meta
+   * - ``pipeline_bypass_passes_waiting_head``
+     - the request register takes the bypass while the head waits
+     - request accepted ahead of an older one
+   * - ``pipeline_transaction_leaves_slot_free``
+     - a transaction does not reserve its slot
+     - invariant "an open transaction's line stays in its slot" failed
+   * - ``pipeline_waiting_head_never_wakes``
+     - a replayed head ignores release events
+     - liveness property "the sub-bank can drain" violated
+   * - ``pipeline_walk_ignores_reserved_bits``
+     - the walk takes reserved slots as candidates
+     - reserved bit set while set
+
+Each variant ends with its own error, none on the time limit.
 
 Decisions for the specification
 -------------------------------
@@ -168,7 +256,7 @@ The models needed answers that the specification leaves open. We propose the fol
 #. Interface, Ordering. "A PutM or OwnerData header is taken only when its line has arrived on ``mesh_wdat``, and the messages behind it on its channel wait until then." This is what the spine does, and the model shows that it cannot deadlock, because a line never waits for its own header.
 #. Sub-bank, Request intake. "The request register is the candidate (the bypass) only when the queue is empty, or when its only entry is the head that stage U accepts in this cycle. The bypass never passes a waiting head." See the first pipeline counterexample.
 #. Sub-bank, Walk. "Level 1 bits are set at ``E + 2``, when the miss is accepted, and the bits of a later level at the edge after its read." The note's general sentence ("at the edge after the walk reads it") gives ``E + 1`` for level 1, and its table gives ``E + 2``. The model uses ``E + 2``.
-#. Sub-bank, Replay. "Release events at ``E + 1`` and at ``E + 2``, the edge at which the replay is registered, are remembered." The model does so. The fault run ``pipeline_replay_misses_release``, in which a replayed head always waits, FAULT_REPLAY_RESULT
+#. Sub-bank, Replay. "Release events at ``E + 1`` and at ``E + 2``, the edge at which the replay is registered, are remembered." The model does so. The fault run ``pipeline_waiting_head_never_wakes``, in which a replayed head ignores release events and waits for ever, breaks the drain property.
 #. Sub-bank, Macro ports. "The T slot that stage U gives back may be taken by any unit in that cycle, in the usual order of priority." The model lets relocation, completion and the age sweep take it, and finds no error.
 
 Counterexamples
@@ -199,8 +287,3 @@ The pipeline model, read literally ("when no queued entry qualifies as candidate
 #. One or more cycles later, while B still waits, GetS X from C reaches the sub-bank.
 #. Memory returns the fill of X.
 #. Expected: DataS X to A, then B's GetM (Inv to A's group, InvAck, DataM X to B), then C's GetS (FwdGetS X to B, OwnerData, DataS X to C). DataS X to C before DataM X to B breaks the order of arrival.
-
-Cases from the fault runs
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-FAULT_CASES
