@@ -91,8 +91,7 @@
       "+test=credits",
       "+test=ahb",
       "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +seeds=2",
       "+test=protocol",
       "+test=capacity",
       "+test=scan_enable"

@@ -67,6 +67,8 @@ Runs
 
 Each run is one entry of the bench's plusargs, and the sign-off adds ``+period_ns=1.25``. ``hclk`` runs at 2.5 ns with a start phase that depends on the seed, and ``test_clk`` runs at 2.0 ns with ``test_mode`` low.
 
+``+seeds=N`` runs N seeds from ``+seed`` on, one after another. Each starts as a run of its own would, with both resets asserted at a falling edge of ``clk``, ``hclk`` and ``test_clk`` at that seed's phases, and the reference model, agents and bench settings as a run starts with them. Each seed prints its verdict, and the run passes only if all do. Registers without a reset keep what the previous seed left in them.
+
 .. list-table::
    :header-rows: 1
 
@@ -88,8 +90,8 @@ Each run is one entry of the bench's plusargs, and the sign-off adds ``+period_n
      - Reset value, read-write bits and read-only bits of every register, ERROR for sizes other than a word, unaligned and unmapped addresses with nothing changed, IDLE, BUSY and unselected transfers, pipelined transfers, TS_INTERVAL below 256, FB_INTERVAL 0, STALE_FILLS, register traffic during mesh traffic.
    * - ``+test=resets``
      - ``rst_n`` alone in mid-traffic with fills of the old epoch arriving during reset and initialisation and one stale fill after, ``hresetn`` alone and both together in mid-traffic, and each reset asserted in every ``hclk`` cycle of a register access. Every reset is at its minimum length, asserted at a random point of the ``clk`` period. An access follows in the first cycle after each reset ends. The restart is checked on both links: ready rises no earlier than 64 cycles after release and together, and four credits come back on each channel.
-   * - ``+test=random +seed=1``, ``+seed=2``
-     - Random credit counts, delays, gaps, stalls, register settings and traffic mixes over a hot set of 48 lines in two sub-banks and 900 others.
+   * - ``+test=random +seed=1 +seeds=2``
+     - Seeds 1 and 2, each with random credit counts, delays, gaps, stalls, register settings and traffic mixes over a hot set of 48 lines in two sub-banks and 900 others.
    * - ``+test=protocol``
      - Cases from the message and pipeline models: a dirty line asked for again while its Write waits for a memory credit, and a request behind a blocked head of its sub-bank, which must not complete before the blocking transaction ends.
    * - ``+test=capacity``

@@ -61,6 +61,21 @@ module llc_ahb_master (
     ahb_hwdata = '0;
   end
 
+  // START OVER
+  // Settings and state back to their declared values, for the next seed of a run.
+  function automatic void start_over();
+    back_to_back = 0;
+    timeout = 200;
+    commands.delete();
+    results.delete();
+    address_active = 0;
+    data_active = 0;
+    error_first = 0;
+    wait_cycles = 0;
+    hcycle = 0;
+    zero_wait_check = 0;
+  endfunction
+
   function automatic void drive_idle();
     ahb_hsel <= 0;
     ahb_htrans <= IDLE;

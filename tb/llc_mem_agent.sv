@@ -80,6 +80,41 @@ module llc_mem_agent (
     mem_wb_credit = 0;
   end
 
+  // START OVER
+  // Settings, state and statistics back to their declared values, for the next seed of a run.
+  function automatic void start_over();
+    req_buffer = 4;
+    wb_buffer = 8;
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    fill_delay_min = 10;
+    fill_delay_max = 40;
+    req_stall = 0;
+    wb_stall = 0;
+    fill_stall = 0;
+    force_in_reset = 0;
+
+    reads.delete();
+    writes.delete();
+    forced.delete();
+    fill_second = 0;
+    fill_token = 0;
+    req_owed = 0;
+    wb_owed = 0;
+    req_held = 0;
+    wb_held = 0;
+    req_returns.delete();
+    wb_returns.delete();
+    ready_q = 0;
+    cycle = 0;
+
+    read_count = 0;
+    write_count = 0;
+    fill_count = 0;
+    reads_in_flight_peak = 0;
+    write_log.delete();
+  endfunction
+
   function automatic void inject(int txn, line_t la, longint unsigned token);
     forced_flit_t flit;
     flit.txn = txn;

@@ -140,6 +140,69 @@ module llc_mesh_agent (
     mesh_snp_credit = 0;
   end
 
+  // START OVER
+  // Settings, state and statistics back to their declared values, for the next seed of a run.
+  function automatic void start_over();
+    rdat_buffer = 8;
+    rdat_delay_min = 1;
+    rdat_delay_max = 3;
+    rdat_stall = 0;
+    snp_buffer = 4;
+    snp_delay_min = 1;
+    snp_delay_max = 3;
+    snp_stall = 0;
+    answer_delay_min = 2;
+    answer_delay_max = 10;
+    slow_core = -1;
+    slow_delay = 0;
+    hold_requests = 0;
+    hold_answers = 0;
+    held_core = -1;
+    hold_putm_data = 0;
+    hold_answer_data = 0;
+    gap_percent = 0;
+    drop_after_min = 0;
+    drop_after_max = 0;
+
+    request_queue.delete();
+    answer_queue.delete();
+    putm_flits.delete();
+    answer_flits.delete();
+    delayed.delete();
+    deferred.delete();
+    drops.delete();
+    answer_parts.delete();
+    answer_info.delete();
+    next_answer = 0;
+    req_credits = '{0, 0};
+    wdat_credits = '{0, 0};
+    rdat_owed = 0;
+    snp_owed = 0;
+    rdat_held = 0;
+    snp_held = 0;
+    rdat_returns.delete();
+    snp_returns.delete();
+    ready_q = 0;
+    cycle = 0;
+    rdat_open = 0;
+    rdat_first_header = '0;
+    rdat_first_data = '0;
+
+    data_flits = 0;
+    put_ack_flits = 0;
+    sent_requests = 0;
+    credit_wait_cycles = 0;
+    snoops_seen = 0;
+    last_send_cycle = 0;
+    last_data_cycle = 0;
+    last_data_core = -1;
+    last_data_line = '0;
+    log_sends = 0;
+    send_log.delete();
+    forced_pending = 0;
+    forced_header = '0;
+  endfunction
+
   // CORE REQUESTS
   function automatic bit send(int core, logic [3:0] op, int part, line_t la);
     message_t message;

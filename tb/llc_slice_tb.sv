@@ -30,6 +30,7 @@ module llc_slice_tb;
   real hclk_period_ns = 2.5;
   real hclk_phase_ns = 0.4;
   int seed = 1;
+  int seeds = 1;
   string test_name = "random";
   logic clk = 0;
   logic hclk = 0;
@@ -187,6 +188,12 @@ module llc_slice_tb;
   );
 
   // CLOCK GENERATION
+  // Between the seeds of a run hclk and test_clk stop low, and they start again from their first phase
+  // with the next seed, so that each seed meets the clocks as a run of its own would.
+  bit clocks_held = 0;
+  int clocks_stopped = 0;
+  event clocks_start;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -196,18 +203,26 @@ module llc_slice_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
-    hclk_phase_ns = 0.1 + 0.05 * real'(seed % 40);
-    #(hclk_phase_ns);
     forever begin
-      #(hclk_period_ns / 2.0) hclk = ~hclk;
+      hclk_phase_ns = 0.1 + 0.05 * real'(seed % 40);
+      #(hclk_phase_ns);
+      while (!clocks_held || hclk) begin
+        #(hclk_period_ns / 2.0) hclk = ~hclk;
+      end
+      clocks_stopped++;
+      @(clocks_start);
     end
   end
 
   // The scan clock runs at its own period in every run and must be ignored while test_mode is low.
   initial begin
-    #(0.7);
     forever begin
-      #(1.0) test_clk = ~test_clk;
+      #(0.7);
+      while (!clocks_held || test_clk) begin
+        #(1.0) test_clk = ~test_clk;
+      end
+      clocks_stopped++;
+      @(clocks_start);
     end
   end
 
@@ -251,6 +266,14 @@ module llc_slice_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endtask
+
+  task automatic finish_seed(int errors_before);
+    if (model.errors == errors_before) begin
+      $display("seed %0d passed", seed);
+    end else begin
+      $display("seed %0d failed with %0d errors", seed, model.errors - errors_before);
+    end
   endtask
 
   task automatic note(string text);
@@ -2063,6 +2086,9 @@ module llc_slice_tb;
       settle();
       check_counters();
     end
+    note($sformatf("%0d requests, %0d returns, %0d PutAcks, %0d Reads, %0d Writes, %0d Inv, %0d FwdGetS, %0d FwdGetM, %0d BackInv",
+                   u_mesh.sent_requests, model.responses, model.put_acks, model.reads, model.writes, model.snoops[SNP_INV],
+                   model.snoops[SNP_FWD_GETS], model.snoops[SNP_FWD_GETM], model.snoops[SNP_BACK_INV]));
   endtask
 
   // PROTOCOL MODEL CASES
@@ -2466,29 +2492,96 @@ module llc_slice_tb;
                    model.snoops[SNP_FWD_GETS], model.snoops[SNP_FWD_GETM], model.snoops[SNP_BACK_INV]));
   endtask
 
+  // NEXT SEED
+  // The next seed starts at a falling edge of clk, which stands for time 0 of a run of its own, with both
+  // resets asserted, the inputs gated, and the model, agents and bench settings as declared. The agents'
+  // outputs are left to their own processes, which drive them idle at the next clk edge. Writing them here,
+  // or an error count of this process in finish_run, made Verilator order the clocked processes differently
+  // and changed the random draws of every run.
+  task automatic restart_clocks();
+    clocks_stopped = 0;
+    clocks_held = 1;
+    wait (clocks_stopped == 2);
+    @(negedge clk);
+    clocks_held = 0;
+    ->clocks_start;
+  endtask
+
+  task automatic next_seed();
+    int errors;
+    seed++;
+    restart_clocks();
+
+    // resets and inputs
+    rst_n = 0;
+    hresetn = 0;
+    armed = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+
+    // The new model carries the errors of the earlier seeds, so that finish_run judges them all.
+    errors = model.errors;
+    model = new();
+    model.errors = errors;
+    model.error_limit += errors;
+    u_mesh.start_over();
+    u_mem.start_over();
+    u_ahb.start_over();
+
+    // bench state
+    cycle = 0;
+    age_limit = 8000;
+    cycle_limit = 400000;
+    slice_id = 7'h00;
+    rst_release_cycle = 0;
+    traffic_on = 0;
+    pool.delete();
+    default_traffic();
+    traffic_sent = 0;
+    next_bank = 0;
+    foreach (snoop_mark[i]) begin
+      snoop_mark[i] = 0;
+    end
+    write_mark = 0;
+    read_mark = 0;
+  endtask
+
   // TEST SELECTION
+  // +seeds=N runs the seeds from +seed to +seed plus N - 1 one after another, each from its own power-on.
   initial begin
     model = new();
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seeds=%d", seeds));
     void'($value$plusargs("test=%s", test_name));
-    seed_random(seed);
-    model.trace = $test$plusargs("trace");
-    $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "coherence": test_coherence();
-      "walks": test_walks();
-      "collisions": test_collisions();
-      "credits": test_credits();
-      "ahb": test_ahb();
-      "resets": test_resets();
-      "random": test_random();
-      "protocol": test_protocol();
-      "capacity": test_capacity();
-      "scan_enable": test_scan_enable();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
+    for (int run = 0; run < seeds; run++) begin
+      int errors_before;
+      if (run != 0) begin
+        next_seed();
+      end
+      errors_before = model.errors;
+      seed_random(seed);
+      model.trace = $test$plusargs("trace");
+      $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "coherence": test_coherence();
+        "walks": test_walks();
+        "collisions": test_collisions();
+        "credits": test_credits();
+        "ahb": test_ahb();
+        "resets": test_resets();
+        "random": test_random();
+        "protocol": test_protocol();
+        "capacity": test_capacity();
+        "scan_enable": test_scan_enable();
+        default: model.fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (seeds > 1) begin
+        finish_seed(errors_before);
+      end
+    end
     finish_run();
   end
 
