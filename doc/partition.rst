@@ -72,7 +72,7 @@ All ports are synchronous to ``clk``. Credits are pulses: one cycle high returns
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, also the test enable of the clock gates
+     - scan shift enable, also the test enable of the clock gates; the spine drives it with ``scan_en`` and ``test_mode``, so it is low in func
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4, 4

@@ -96,6 +96,8 @@ Each run is one entry of the bench's plusargs, and the sign-off adds ``+period_n
      - Cases from the message and pipeline models: a dirty line asked for again while its Write waits for a memory credit, and a request behind a blocked head of its sub-bank, which must not complete before the blocking transaction ends.
    * - ``+test=capacity``
      - The full slice and the full transaction table, described below.
+   * - ``+test=scan_enable``
+     - ``scan_en`` high and ``test_mode`` low from power-up to the end. GetS from three groups to four lines in each sub-bank, a GetM, PutM and GetS on one more line each, GetM then GetS on an owned line each, and 4,000 cycles of random traffic, with exact counts of Reads and snoops. With ``+scan_en=0`` the same traffic runs with ``scan_en`` low.
 
 Age sweep case
 ~~~~~~~~~~~~~~
@@ -327,4 +329,4 @@ Known misses
 - Order between sub-banks on ``mem_req`` and ``mesh_snp`` is not checked, since the specification leaves it free.
 - No partner hands out more than 16 credits.
 - The sweep race of R4 depends on timing that the bench cannot see, so a pass does not prove its absence.
-- ``test_mode`` and ``scan_en`` stay low; the scan chains belong to the scan shift simulation.
+- ``test_mode`` stays low, and ``scan_en`` is high only in the ``scan_enable`` run; the scan chains belong to the scan shift simulation.
