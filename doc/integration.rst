@@ -269,7 +269,7 @@ The top is built on the final views of the signed-off partition, and its own tim
 Sign-off status
 ---------------
 
-The partition, rebuilt at 150 x 144 um, is signed off (``runs/llc_subbank_route.rst``, Rebuild at 150 x 144 um). The top, built at 650 x 408 um on the partition views written as above, is signed off too (``runs/llc_slice_signoff.rst``, Seventh sign-off run: setup +11.2 ps at SS, hold +7.0 ps at SS and +9.0 ps at FF), and flat timing passes on it in every mode (setup +9.8 ps at SS, hold +7.1 ps at FF; Flat timing on the top rebuilt on the new views). No item stands open in ``signoff/pending``. The figures through the SRAMs remain estimates (Estimates, above), and no release run has yet passed at both levels: in the release run of commit bc27ce9 the partition gives ``SIGNOFF PASS`` under the release bars (setup +21.4 ps at SS, hold +11.1 ps at FF), and the top is still to be built and signed off (``runs/release.rst``, Release run of commit bc27ce9). The views of the release will come from that run's databases.
+The current design is not signed off. The spine's RTL, its constraints and the top's supply sources changed at commit 35b9caa (``runs/llc_slice_spine_fixes.rst``), and both levels are being built again and signed off by a release run from a clean checkout (``runs/release.rst``). The earlier sign-off (partition at commit 85623c2, top by the flow of commit 9598d39, both ``SIGNOFF PASS``, flat timing passing) was of the design before that commit. No item stands open in ``signoff/pending``. The figures through the SRAMs remain estimates (Estimates, above). The views of the release will come from that run's databases.
 
 The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs. Note that in shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has its rising ``CLK`` to ``GCLK`` arc conditioned on its enables, and OpenSTA drops it once the test enable is held high, so that the registers behind a clock gate get no rising clock. Our flat timing and the partition's shift views read copies of the kit's SEQ Liberty without that condition (``make icg-liberty``), and a chip team that times shift with OpenSTA needs the same.
 

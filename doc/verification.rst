@@ -252,12 +252,12 @@ The sign-off draws 30 mutants over all modules and 20 more in control logic, and
      - now
    * - all modules
      - 22 of 30
-     - 27 of 30
+     - 26 of 30
    * - control logic
      - 14 of 20
      - 17 of 20
 
-The cases added in this round catch these mutants, each in the run given:
+The figures of the second column are from CI at commit b8b3261, whose RTL draws a new mutant in the phase generator (the last survivor below). The cases added in this round catch these mutants, each in the run given:
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +318,9 @@ These survivors change nothing that the specification defines at the ports:
    * - ``llc_dir.sv:520``, ``evict_here`` of entry 6 of sub-bank 0 without ``evict_alloc``
      - Entry 6 loads the eviction's fields whenever it is the highest free entry.
      - The entry is free then, every reader of these fields is gated by the entry's valid bit, and the next allocation overwrites them.
+   * - ``llc_sync2.sv:12``, first stage of the phase generator's scan enable synchronizer stuck at 0
+     - The phase counter never steps, so no group takes a shift edge.
+     - The phases reach a clock only in shift, and in the RTL the partitions' chains are placeholders, so no port shows a shift edge. The bench may not look inside the design. ``make scan-sim`` shifts every chain of the netlist through the phase generator and fails when a group takes no edge.
 
 Known misses
 ------------
