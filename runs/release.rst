@@ -120,3 +120,13 @@ Started on 27 December at 12:26 in a clean checkout (``build/`` empty) with ``ni
 - Top: synthesis gave the netlist of the signed-off top, byte for byte. The clock tree stage read setup +0.2 ps and hold +21.0 ps at SS and +20.0 ps at FF after repair; global route setup +18.2 ps at SS, hold +22.8 and +18.6 ps (the signed-off build: 0.0, +21.4 and +17.5 ps). Detailed routing took 61.5 min and left 2,481 markers, which the ECO routes again as it did the signed-off build's 2,327. The ECO started at 16:28.
 - Beside the top's ECO, two of the partition's own checks were run on the release partition outside the release command, into folders of their own: ``make scan-sim-subbank`` (SCAN SHIFT PASS, four chains of 1,614 bits, order as in the map) and ``make xcheck-subbank`` (X CHECK PASS, control outputs known for 160 cycles after reset). The release command runs both again after the top's sign-off run.
 
+The release run of bc27ce9 was stopped in the top's ECO by the end of a working session. Commit 35b9caa then changed the spine's RTL and constraints (``llc_slice_spine_fixes.rst``), so the release starts again from an empty build.
+
+Release run of commit b8b3261
+-----------------------------
+
+Started on 27 December at 23:38 in a clean checkout of commit 35b9caa (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``. At 00:56, in the partition's ECO, the checkout was moved to commit b8b3261, which changes no input of any stage (the own checks, the bench and the documents), so that the sign-off runs and own checks are those of b8b3261.
+
+- Partition: the flow and RTL are those of bc27ce9 except a comment in ``constraints/llc_subbank.sdc``. Every figure matches that release's: ECO, after, setup +45.8 ps at SS, hold +36.8 ps at SS and +11.1 ps at FF; final setup +45.77 ps at SS, hold +11.09 ps at FF, TNS 0; 73,235 ``RECT`` statements in the final DEF; no joined path in the stream log.
+- The partition's ``signoff run --release`` started at 01:28, beside the top's build.
+- Top: synthesis on the release partition's views gives 36,152 cells (10,647 flops), against 36,179 before commit 35b9caa.

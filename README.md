@@ -8,18 +8,9 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The partition is signed off: its whole sign-off run gives `SIGNOFF PASS` at commit 85623c2 (runs/llc_subbank_route.rst, Rebuild at 150 x 144 um).
+The current design is not signed off. Commit 35b9caa changed the spine (runs/llc_slice_spine_fixes.rst): `scan_en` now reaches every unit and partition only through its AND with `test_mode`, each synchronized reset passes one flop on the other clock before it steers registers that it does not reset, and the constraints and the top's supply sources changed with them. The partition's RTL did not change. Both levels are being built again and signed off by the release run of commit b8b3261 from a clean checkout (runs/release.rst, Release run of commit b8b3261). Its partition repeats every figure of the previous release's partition (final setup +45.77 ps at SS, hold +11.09 ps at FF), and its top's build, the top's sign-off run, flat timing and the hand-off are still to come.
 
-The top is signed off on the database built at 650 x 408 um by the flow of commit 9598d39 on the signed-off partition's views of commit b356e20, routed with no marker: its whole sign-off run gives `SIGNOFF PASS` with 29 checks passed (runs/llc_slice_signoff.rst, Seventh sign-off run), at setup +11.2 ps at SS and hold +7.0 ps at SS and +9.0 ps at FF. Flat timing across the hierarchy, one of the own checks, passes on it in every mode: setup +9.8 ps at SS and hold +7.1 ps at FF in func and capture, shift and every phase crossing holding, every partition boundary positive (runs/llc_slice_signoff.rst, Flat timing on the top rebuilt on the new views).
-
-An earlier top (flow of commit aec0227) also gave `SIGNOFF PASS` (Sixth sign-off run), but flat timing failed on it at the partition boundary (setup -23.1 ps, hold -12.1 ps): the partition views that it was built and signed off on were up to 55 ps optimistic there. The view session had counted the partition's output load twice, and the timing model gave each input a setup and hold value without derates and at zero data slew. The views of commit b356e20 follow the derated paths at each slew and read that top's boundary within 5 ps of flat timing on the inputs and for hold (Partition views against flat timing, same record); the signed-off top was built on them.
-
-No release has been made. Two clean `make signoff SIGNOFF_ARGS=--release` builds found faults in the flow that the signed-off builds had missed (runs/release.rst):
-
-- Commit 9598d39 gave a partition that fails sign-off on hold (-27.2 ps at FF on seven scan links). Its clock pin ECO had moved a register off a clock trunk after hold repair, and the trunk's other registers were then clocked 59 ps earlier (runs/llc_subbank_route.rst, Trunk registers and the clock pin ECO). The same build showed that the floorplan and the top's clock stage ordered cells by object handle, so two builds of one commit differed (Run-to-run differences, same record). Commit 1a719c8 fixes both.
-- Commit 1a719c8 gave a partition that passes slack in every mode (setup +45.77 ps at SS, hold +11.09 ps at FF) but fails `lvs` and `routing`. Its clock pin ECO moved no pin and wrote a database that extraction had stripped of its 72,247 wire patches (23,571 routing markers at sign-off), and KLayout's DEF reader dropped five M2 wire-end slivers from the GDS. Commit 5675000 copies the ECO's input when no pin moves, and commit f2e4ad6 puts the dropped slivers back in the streams of both levels; that build's final stage, run again on its databases with both fixes, keeps every patch and reads the same slack.
-
-The release run of commit bc27ce9 started at 12:26 in a clean checkout (runs/release.rst, Release run of commit bc27ce9). Its partition repeats the stages of the build of 1a719c8 byte for byte up to the threshold-voltage swaps, keeps its wire patches, and its `signoff run --release` gives `SIGNOFF PASS` with 29 checks: setup +21.4 ps at SS, hold +11.1 ps at FF, 0 routing violations. The top's build (about 4 h), its sign-off run (about 3 h) with the light own checks beside it, then flat timing and the hand-off are still to come. The signed-off databases above were built before these commits, and their flows are named in the table; neither signed-off build met either fault (its clock pin ECO moved a pin and routed again, and its stream logs hold no joined wire).
+The sign-off figures in the table below are those of the design before commit 35b9caa, from the runs and flows named there: the partition's whole sign-off run gave `SIGNOFF PASS` at commit 85623c2, and the top, built by the flow of commit 9598d39 on the partition's views of commit b356e20, gave `SIGNOFF PASS` with 29 checks and passed flat timing in every mode (runs/llc_slice_signoff.rst, Seventh sign-off run). That top has both faults that commit 35b9caa mends. No release has been made. Earlier release builds found four faults of the flow, all mended since (runs/release.rst).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -33,9 +24,9 @@ The release run of commit bc27ce9 started at 12:26 in a clean checkout (runs/rel
 | shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.612% partition, 0.777% top (window 3, on the spine's south edge), 1.389% VDD and 1.376% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir`, runs/llc_slice_signoff.rst (Own checks on the top rebuilt on the new views) | 85623c2, 9598d39 |
 | top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.33% VDD, 1.31% VSS from the bumps of `[power]`, the partitions at their own run's 49.86 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Seventh sign-off run) | 9598d39 |
 | outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run`, `size` | 85623c2, 9598d39 |
-| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` | 9598d39 |
-| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` | 9598d39 |
-| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` | 9598d39 |
+| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` (CI) | b8b3261 |
+| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` (CI) | b8b3261 |
+| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` (CI) | b8b3261 |
 | partition cells | about 28,000 | 31,460 at synthesis, 36,542 routed (21,963 logic, 6,456 flops, 1,000 clock tree, 4,396 repeaters, 2,559 hold buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make cell-kinds` | 85623c2 |
 | spine cells | about 16,000 at synthesis | 36,179 at synthesis, 55,756 routed (22,769 logic, 10,678 flops and latches, 2,526 clock tree, 12,551 repeaters, 6,073 hold buffers) | `make slice-synth`, `make cell-kinds` | 9598d39 |
 | SLVT share | at most 32% of cells | partition 6.4%, top 1.3% of logic cells | `make floorplan-final` | 85623c2, 9598d39 |
@@ -43,12 +34,12 @@ The release run of commit bc27ce9 started at 12:26 in a clean checkout (runs/rel
 | channels | at most 12 um | 10.03 um | `make floorplan-final` | 9598d39 |
 | scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% (2,607 to 2,708 flops) | `make floorplan-final` | 85623c2, 9598d39 |
 | global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-global-route` | 85623c2, 9598d39 |
-| RTL line and branch coverage | at least 90% | 99.6% and 99.3% | `signoff run ... --only coverage` (CI) | CI |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | passed | `signoff run`, `mutants` | 85623c2, 9598d39 |
+| RTL line and branch coverage | at least 90% | 99.5% and 99.2% | `signoff run ... --only coverage` (CI) | b8b3261 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 | `signoff run ... --only mutants` (CI) | b8b3261 |
 | no control output unknown after reset | four-state simulation | passed on both final databases (the partition's in an earlier run on the same database) | `make xcheck` | 85623c2, 9598d39 |
 | scan shift through every chain | lengths as the chain maps | passed on both final databases (the partition's in an earlier run on the same database); slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim` | 85623c2, 9598d39 |
 
-Figures through the SRAM macros rest on their typical-only timing views and are estimates. The commit column names the commit whose flow built the database behind the figure. The partition's own checks ran with the scripts of aedc292, the top's with those of 1a719c8.
+Figures through the SRAM macros rest on their typical-only timing views and are estimates. The commit column names the commit whose flow built the database behind the figure, or whose RTL and bench CI ran; the layout figures are of the design before commit 35b9caa. The partition's own checks ran with the scripts of aedc292, the top's with those of 1a719c8.
 
 ## RTL freeze
 
@@ -59,6 +50,8 @@ The RTL is frozen at commit f85aa81, the chain order that removed the scan wrap 
 | a583ed2 | the crossbar keeps the put-ack decode in a flag, and two op bits in the return buffer | the top's worst setup path after routing, a 492 ps round trip from column 3 (runs/llc_slice_route.rst) |
 | 236ab56 | the partition's assertions arm once a reset has been seen | the top's gate-level runs from random starts stopped at 1 ns on the partition's assertions (`gatesim`), before any reset |
 | 4e76131 | the D of each top link's lockup latch is gated with `scan_en` | `equiv` and `rtl` in the top's sign-off run could not pair four link latches; both pass on the rebuilt top |
+| 35b9caa | `scan_en` reaches every unit and partition through `u_scan_enable_gate`, its AND with `test_mode` | with `scan_en` high and `test_mode` low every gated register loaded in every cycle and the slice served wrong lines (the bench's `scan_enable` run fails on the RTL before this commit) |
+| 35b9caa | the synchronized reset of each domain passes one flop on the other clock (`ahb_up`, `core_up`) before it steers registers that it does not reset | `make reset-crossings` found the asynchronous assertion of `hresetn` in the write enable of the configuration registers and that of `rst_n` in the AHB slave's next state |
 
 ## Tools
 
