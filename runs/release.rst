@@ -128,5 +128,13 @@ Release run of commit b8b3261
 Started on 27 December at 23:38 in a clean checkout of commit 35b9caa (``build/`` empty) with ``nice -n 19 make signoff SIGNOFF_ARGS=--release``. At 00:56, in the partition's ECO, the checkout was moved to commit b8b3261, which changes no input of any stage (the own checks, the bench and the documents), so that the sign-off runs and own checks are those of b8b3261.
 
 - Partition: the flow and RTL are those of bc27ce9 except a comment in ``constraints/llc_subbank.sdc``. Every figure matches that release's: ECO, after, setup +45.8 ps at SS, hold +36.8 ps at SS and +11.1 ps at FF; final setup +45.77 ps at SS, hold +11.09 ps at FF, TNS 0; 73,235 ``RECT`` statements in the final DEF; no joined path in the stream log.
-- The partition's ``signoff run --release`` started at 01:28, beside the top's build.
-- Top: synthesis on the release partition's views gives 36,152 cells (10,647 flops), against 36,179 before commit 35b9caa.
+- The partition's ``signoff run signoff/llc_subbank.toml -j 4 --release`` ran from 01:28 to 02:16, beside the top's build, and gave:
+
+  ::
+
+    SIGNOFF PASS llc_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Setup +21.4 ps at SS, hold +11.1 ps at FF, drc and routing with 0 violations, lvs 7 of 7, clock pin slew at most 41.1 ps at TT, port registers within 34.5 ps of their mean at SS, IR 0.52% (3.65 mV, estimate), 49.87 mW on the workload, as in the release run of bc27ce9.
+- Two of the partition's own checks ran on the release partition outside the release command, into folders of their own: ``make scan-sim-subbank`` (SCAN SHIFT PASS, four chains of 1,614 bits, 3,356 shifts, order as in the map) and ``make xcheck-subbank`` (X CHECK PASS, control outputs known for 160 cycles after reset, ``init_done`` high). The release command runs both again after the top's sign-off run.
+- Top: synthesis on the release partition's views gives 36,152 cells (10,647 flops), against 36,179 before commit 35b9caa. Scan stitching takes every SE pin to ``u_scan_enable_gate`` and gives chains of 2,656, 2,708, 2,659 and 2,607 flops, as before.
+- Top, stage by stage: detailed placement setup +0.6 ps at SS; clock tree, after repair, setup +0.2 ps at SS and hold +20.1 ps at SS and +20.0 ps at FF; global route setup -12.4 ps at SS (TNS -35.6 ps), hold +24.6 and +16.4 ps. The release run of bc27ce9 read +18.2 ps of setup at global route, and its ECO and threshold-voltage stages repair setup on the extracted routes.
