@@ -137,4 +137,11 @@ Started on 27 December at 23:38 in a clean checkout of commit 35b9caa (``build/`
   Setup +21.4 ps at SS, hold +11.1 ps at FF, drc and routing with 0 violations, lvs 7 of 7, clock pin slew at most 41.1 ps at TT, port registers within 34.5 ps of their mean at SS, IR 0.52% (3.65 mV, estimate), 49.87 mW on the workload, as in the release run of bc27ce9.
 - Two of the partition's own checks ran on the release partition outside the release command, into folders of their own: ``make scan-sim-subbank`` (SCAN SHIFT PASS, four chains of 1,614 bits, 3,356 shifts, order as in the map) and ``make xcheck-subbank`` (X CHECK PASS, control outputs known for 160 cycles after reset, ``init_done`` high). The release command runs both again after the top's sign-off run.
 - Top: synthesis on the release partition's views gives 36,152 cells (10,647 flops), against 36,179 before commit 35b9caa. Scan stitching takes every SE pin to ``u_scan_enable_gate`` and gives chains of 2,656, 2,708, 2,659 and 2,607 flops, as before.
-- Top, stage by stage: detailed placement setup +0.6 ps at SS; clock tree, after repair, setup +0.2 ps at SS and hold +20.1 ps at SS and +20.0 ps at FF; global route setup -12.4 ps at SS (TNS -35.6 ps), hold +24.6 and +16.4 ps. The release run of bc27ce9 read +18.2 ps of setup at global route, and its ECO and threshold-voltage stages repair setup on the extracted routes.
+- Top, stage by stage: detailed placement setup +0.6 ps at SS; clock tree, after repair, setup +0.2 ps at SS and hold +20.1 ps at SS and +20.0 ps at FF; global route setup -12.4 ps at SS (TNS -35.6 ps), hold +24.6 and +16.4 ps. The release run of bc27ce9 read +18.2 ps of setup at global route, and its ECO and threshold-voltage stages repair setup on the extracted routes. The worst path at global route runs from ``u_xbar.column_select[20]_reg`` to ``u_xbar.out_data[120]_reg``, launched 118 ps later than it is captured.
+- Top, detailed route: 59.2 min, 2,401 markers (2,481 in the release run of bc27ce9), which the ECO routes again.
+- Top, ECO (97 min): on the extracted routes before repair, setup -75.5 ps at SS and hold -6.1 ps at FF. One clock pin over 50 ps got a buffer, slew repair inserted 480 buffers in 381 nets, setup repair resized 40 cells (37 by threshold voltage), and hold repair inserted 26 buffers. After the new route of every signal net (0 violations): setup -35.6 ps at SS (TNS -96.9 ps, ``u_wbchain.select_first[0]_reg`` to ``mem_wb_data[6]_reg``, captured 164 ps earlier than launched), hold +11.4 ps at SS and +1.7 ps at FF.
+- Top, threshold-voltage stage: 30 cells changed flavour, and setup reads +10.4 ps at SS with hold unchanged.
+- Top, final: setup +10.4 ps at SS, TNS 0, hold +11.4 ps at SS and +1.7 ps at FF (the flow's own extraction). The GDS holds 228 cells with the partition's GDS, and the stream log no joined path.
+- ``make floorplan-final`` in the release command passes every check on both levels: top SLVT 2.0% of 56,967 logic cells, channels 10.03 um, chains of 2,656, 2,708, 2,659 and 2,607 flops (3.7%); partition utilization 56.7%, SLVT 6.2%, chains of 1,614 (0.0%).
+- Own checks beside the top's sign-off run, in the release command, by 05:06: ``make scan-sim`` passes on both levels (the top's chains of 15,568, 15,620, 15,571 and 15,519 bits, 31,368 shifts), ``make scan-in-proof`` passes, and ``make scan-enable-proof`` passes on the top's final netlist (the SE pins of 10,630 scan flops, 0 to 37 buffers from ``u_scan_enable_gate``, and the ``scan_en`` pins of 8 partitions, 7 to 36 buffers). ``make xcheck`` had passed on the partition.
+- The top's ``signoff run --release`` started at 04:55 and had passed lock, size, design, structure, equiv, bench, coverage and rtl by 05:06. This session ended during it and during the own checks beside it, so the top's sign-off, the rest of the own checks, flat timing and the hand-off are still to come. A new ``make signoff SIGNOFF_ARGS=--release`` in the same checkout resumes from the final databases and keeps the partition's verdict.

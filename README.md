@@ -8,7 +8,7 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The current design is not signed off. Commit 35b9caa changed the spine (runs/llc_slice_spine_fixes.rst): `scan_en` now reaches every unit and partition only through its AND with `test_mode`, each synchronized reset passes one flop on the other clock before it steers registers that it does not reset, and the constraints and the top's supply sources changed with them. The partition's RTL did not change. Both levels are being built again and signed off by the release run of commit b8b3261 from a clean checkout (runs/release.rst, Release run of commit b8b3261). Its partition repeats every figure of the previous release's partition (final setup +45.77 ps at SS, hold +11.09 ps at FF), and its top's build, the top's sign-off run, flat timing and the hand-off are still to come.
+The current design is not signed off. Commit 35b9caa changed the spine (runs/llc_slice_spine_fixes.rst): `scan_en` now reaches every unit and partition only through its AND with `test_mode`, each synchronized reset passes one flop on the other clock before it steers registers that it does not reset, and the constraints and the top's supply sources changed with them. The partition's RTL did not change. Both levels are being built again and signed off by the release run of commit b8b3261 from a clean checkout (runs/release.rst, Release run of commit b8b3261). Its partition repeats every figure of the previous release's partition, and its `signoff run --release` gives `SIGNOFF PASS` with 29 checks (setup +21.4 ps at SS, hold +11.1 ps at FF). Its top is built to GDS, with setup +10.4 ps at SS and hold +1.7 ps at FF in the flow's own extraction. The top's sign-off run, the own checks on the final databases, flat timing and the hand-off are still to come.
 
 The sign-off figures in the table below are those of the design before commit 35b9caa, from the runs and flows named there: the partition's whole sign-off run gave `SIGNOFF PASS` at commit 85623c2, and the top, built by the flow of commit 9598d39 on the partition's views of commit b356e20, gave `SIGNOFF PASS` with 29 checks and passed flat timing in every mode (runs/llc_slice_signoff.rst, Seventh sign-off run). That top has both faults that commit 35b9caa mends. No release has been made. Earlier release builds found four faults of the flow, all mended since (runs/release.rst).
 
