@@ -148,15 +148,24 @@ $(SUBBANK_BUILD)/7_final.odb: $(SUBBANK_BUILD)/7_final.stamp
 
 # Views for the top: abstract, Liberty and SPEF at each corner, the final netlist and the constraints of each mode.
 # Each corner's Liberty is the timing model with its input checks from view_checks.py (view_model.tcl).
+# The six sessions (a corner or a mode each) read the final database and write files of their own, so they run
+# side by side; the stage fails if any of them does.
 $(SUBBANK_VIEWS_DIR)/llc_subbank.lef: $(SUBBANK_VIEWS_DIR)/views.stamp
+	@rm -f $@; pids=""; \
 	for corner in ss tt ff; do \
 	  $(SUBBANK_ENV) VIEWS_DIR=$(SUBBANK_VIEWS_DIR) VIEW_CORNER=$$corner openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/views.tcl \
-	    > $(SUBBANK_VIEWS_DIR)/$$corner.log 2>&1 || { rm -f $@; tail -20 $(SUBBANK_VIEWS_DIR)/$$corner.log; exit 1; }; \
-	done
+	    > $(SUBBANK_VIEWS_DIR)/$$corner.log 2>&1 & pids="$$pids $$!:$$corner"; \
+	done; \
 	for mode in func capture shift; do \
 	  $(SUBBANK_ENV) VIEWS_DIR=$(SUBBANK_VIEWS_DIR) VIEW_MODE=$$mode openroad -no_init -no_splash -exit $(SUBBANK_FLOW)/mode_sdc.tcl \
-	    > $(SUBBANK_VIEWS_DIR)/$$mode.log 2>&1 || { rm -f $@; tail -20 $(SUBBANK_VIEWS_DIR)/$$mode.log; exit 1; }; \
-	done
+	    > $(SUBBANK_VIEWS_DIR)/$$mode.log 2>&1 & pids="$$pids $$!:$$mode"; \
+	done; \
+	failed=""; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || { failed="$$failed $${entry#*:}"; tail -20 $(SUBBANK_VIEWS_DIR)/$${entry#*:}.log; }; \
+	done; \
+	if [ -n "$$failed" ]; then rm -f $@; echo "subbank-views: failed:$$failed"; exit 1; fi; \
+	echo "subbank-views: three corners and three modes written"
 
 # Early views for the top, from the partition after global route ('make slice-place SLICE_PARTITION_DIR=
 # build/llc_subbank/early_views'). The final views replace them once the partition is routed.
