@@ -144,4 +144,19 @@ Started on 27 December at 23:38 in a clean checkout of commit 35b9caa (``build/`
 - Top, final: setup +10.4 ps at SS, TNS 0, hold +11.4 ps at SS and +1.7 ps at FF (the flow's own extraction). The GDS holds 228 cells with the partition's GDS, and the stream log no joined path.
 - ``make floorplan-final`` in the release command passes every check on both levels: top SLVT 2.0% of 56,967 logic cells, channels 10.03 um, chains of 2,656, 2,708, 2,659 and 2,607 flops (3.7%); partition utilization 56.7%, SLVT 6.2%, chains of 1,614 (0.0%).
 - Own checks beside the top's sign-off run, in the release command, by 05:06: ``make scan-sim`` passes on both levels (the top's chains of 15,568, 15,620, 15,571 and 15,519 bits, 31,368 shifts), ``make scan-in-proof`` passes, and ``make scan-enable-proof`` passes on the top's final netlist (the SE pins of 10,630 scan flops, 0 to 37 buffers from ``u_scan_enable_gate``, and the ``scan_en`` pins of 8 partitions, 7 to 36 buffers). ``make xcheck`` had passed on the partition.
-- The top's ``signoff run --release`` started at 04:55 and had passed lock, size, design, structure, equiv, bench, coverage and rtl by 05:06. This session ended during it and during the own checks beside it, so the top's sign-off, the rest of the own checks, flat timing and the hand-off are still to come. A new ``make signoff SIGNOFF_ARGS=--release`` in the same checkout resumes from the final databases and keeps the partition's verdict.
+- The top's ``signoff run --release`` started at 04:55 and had passed lock, size, design, structure, equiv, bench, coverage and rtl by 05:06. This session ended during it and during the own checks beside it, so the top's sign-off, the rest of the own checks, flat timing and the hand-off are still to come. A new ``make signoff SIGNOFF_ARGS=--release`` in the same checkout resumes from the final databases and keeps the partition's verdict. That build folder was lost with the machine before the run could resume, so the release starts again from an empty build.
+
+Release run of commit 09aff10
+-----------------------------
+
+Started on 28 December at 05:38 in a clean checkout of commit 09aff10 (``build/`` empty) with ``nice -n 5 make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12``. Commit 09aff10 differs from b8b3261 in documents and in the recipe of ``make subbank-views``, which now runs its six sessions (three corners, three modes) side by side; no script, constraint or RTL file that a stage reads changed.
+
+- Partition: every stage figure repeats the release run of b8b3261. Synthesis 31,461 cells; ECO, after, setup +45.8 ps at SS, hold +36.8 ps at SS and +11.1 ps at FF; final setup +45.77 ps at SS, hold +11.09 ps at FF. The build from synthesis to GDS took 2 h 2 min (05:34 to 07:36), and the six view sessions together 1 minute.
+- The partition's ``signoff run signoff/llc_subbank.toml -j 4 --release`` ran from 07:36 to 08:36, beside the top's build, and gave:
+
+  ::
+
+    SIGNOFF PASS llc_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Setup +21.4 ps at SS, hold +11.1 ps at FF, routing with 0 violations, IR 0.52% (3.65 mV, estimate), 49.87 mW on the workload, as in the release runs of bc27ce9 and b8b3261.
+- Top, stage by stage: clock tree, after repair, setup +0.2 ps at SS and hold +20.1 ps at SS and +20.0 ps at FF; global route setup -12.4 ps at SS (TNS -35.6 ps), hold +24.6 and +16.4 ps, as in the release run of b8b3261.
