@@ -149,9 +149,9 @@ Started on 27 December at 23:38 in a clean checkout of commit 35b9caa (``build/`
 Release run of commit 09aff10
 -----------------------------
 
-Started on 28 December at 05:38 in a clean checkout of commit 09aff10 (``build/`` empty) with ``nice -n 5 make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12``. Commit 09aff10 differs from b8b3261 in documents and in the recipe of ``make subbank-views``, which now runs its six sessions (three corners, three modes) side by side; no script, constraint or RTL file that a stage reads changed.
+Started on 28 December at 05:38 in a clean checkout of commit 09aff10 (``build/`` empty) with ``nice -n 5 make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12``. Commit 09aff10 differs from b8b3261 in documents and in the recipe of ``make subbank-views``, which now runs its six sessions (three corners, three modes) side by side; no script, constraint or RTL file that a stage reads changed. A first start at 05:33, from commit 61d0a96, was stopped in the partition's global placement to take up the new recipe; its synthesis and floorplan were kept, since their inputs are the same.
 
-- Partition: every stage figure repeats the release run of b8b3261. Synthesis 31,461 cells; ECO, after, setup +45.8 ps at SS, hold +36.8 ps at SS and +11.1 ps at FF; final setup +45.77 ps at SS, hold +11.09 ps at FF. The build from synthesis to GDS took 2 h 2 min (05:34 to 07:36), and the six view sessions together 1 minute.
+- Partition: every stage figure repeats the release run of b8b3261. Synthesis 31,461 cells; ECO, after, setup +45.8 ps at SS, hold +36.8 ps at SS and +11.1 ps at FF; final setup +45.77 ps at SS, hold +11.09 ps at FF. The build from synthesis to its views took 2 h 3 min (05:33 to 07:36), and the six view sessions together 1 minute.
 - The partition's ``signoff run signoff/llc_subbank.toml -j 4 --release`` ran from 07:36 to 08:36, beside the top's build, and gave:
 
   ::
