@@ -21,7 +21,7 @@ SLICE_ENV := env TMPDIR=/tmp THREADS=$(SLICE_THREADS) LEVEL=llc_slice BUILD_DIR=
 SLICE_TIME := /usr/bin/time -f 'stage time %e s, peak memory %M KB'
 
 .PHONY: slice-route-picture slice-stub slice-synth slice-floorplan slice-pins slice-pdn slice-global-place slice-place slice-congestion \
-        slice-picture slice-early slice-clock-tree slice-global-route slice-route slice-eco slice-vt slice-final slice-gds FORCE
+        slice-picture slice-early slice-clock-tree slice-global-route slice-route slice-eco slice-vt slice-hold slice-final slice-gds FORCE
 
 # STAMPS
 # Each stamp holds the checksums of a stage's inputs and settings and changes only with them.
@@ -61,7 +61,10 @@ $(SLICE_BUILD)/9c_vt.stamp: $(SLICE_BUILD)/9b_eco.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_BUILD)/9b_eco.spef $(SLICE_FLOW)/vt.tcl $(SLICE_FLOW)/vt_apply.tcl \
 	  $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
 
-$(SLICE_BUILD)/10_final.stamp: $(SLICE_BUILD)/9c_vt.odb FORCE
+$(SLICE_BUILD)/9d_hold.stamp: $(SLICE_BUILD)/9c_vt.odb FORCE
+	@flow/common/stamp.sh $@ $< $(SLICE_BUILD)/9b_eco.spef $(SLICE_FLOW)/hold.tcl $(SLICE_STAGE_INPUTS) $(SLICE_PARTITION_VIEWS)
+
+$(SLICE_BUILD)/10_final.stamp: $(SLICE_BUILD)/9d_hold.odb FORCE
 	@flow/common/stamp.sh $@ $< $(SLICE_FLOW)/final.tcl $(SLICE_STAGE_INPUTS)
 
 $(SLICE_BUILD)/11_gds.stamp: $(SLICE_BUILD)/final.odb FORCE
@@ -133,6 +136,8 @@ slice-global-route: $(SLICE_BUILD)/8_global_route.odb
 slice-route: $(SLICE_BUILD)/9_detail_route.odb
 slice-eco: $(SLICE_BUILD)/9b_eco.odb
 slice-vt: $(SLICE_BUILD)/9c_vt.odb
+slice-hold: $(SLICE_BUILD)/9d_hold.odb
+	@head -1 $(SLICE_BUILD)/9d_hold.timing.txt
 # The final stage ends with the GDS, so that it leaves every file that sign-off reads.
 slice-final: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
 	@head -1 $(SLICE_BUILD)/final.timing.txt

@@ -22,12 +22,14 @@ floorplan-final-selftest:
 	grep -q "FAIL memory_pins: .* 1 off the east edge" $(FLOORPLAN_SELFTEST)/pins.log
 	@echo "floorplan-final-selftest: the pin checks fail on pins off the spine"
 
-# The partition's sign-off run goes on beside the top's build. The top's run takes up to 22 GB, so only the own
-# checks that need little memory go on beside it; flat timing (two sessions of up to 11 GB, with which beside the
-# top's run the machine's 47 GB ran out) and the hand-off follow it. Each run's output is in build/logs. A release
-# passes its bars with SIGNOFF_ARGS=--release; the figures are recorded (--record) in a run of their own, since
-# the command refuses both in one run. scripts/signoff_level.sh keeps a level's verdict when make signoff runs
-# again on the same commit and databases, as a release run that a stop ended does.
+# The partition's sign-off run goes on beside the top's build, and the top's run starts once the top's GDS is
+# written, beside the partition's run if that has not ended: when the top's build has only its last stages to
+# redo, the partition's run of about an hour would otherwise hold the top's back. The top's run takes up to 22 GB,
+# so only the own checks that need little memory go on beside it; flat timing (two sessions of up to 11 GB, with
+# which beside the top's run the machine's 47 GB ran out) and the hand-off follow both runs. Each run's output is
+# in build/logs. A release passes its bars with SIGNOFF_ARGS=--release; the figures are recorded (--record) in a
+# run of their own, since the command refuses both in one run. scripts/signoff_level.sh keeps a level's verdict
+# when make signoff runs again on the same commit and databases, as a release run that a stop ended does.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SIDE_JOBS ?= 4
@@ -41,7 +43,6 @@ signoff: deps
 	$(MAKE) subbank-views || failed="$$failed subbank-views"; \
 	scripts/signoff_level.sh llc_subbank $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_LOGS) "$(SIGNOFF_ARGS)" $(SIGNOFF_SUBBANK_INPUTS) & \
 	$(MAKE) slice-gds || failed="$$failed slice-gds"; \
-	wait; \
 	scripts/signoff_level.sh llc_slice $(SIGNOFF_JOBS) $(SIGNOFF_LOGS) "$(SIGNOFF_ARGS)" $(SIGNOFF_SLICE_INPUTS) & \
 	for step in floorplan-final scan-sim scan-in-proof scan-enable-proof reset-crossings xcheck shift-ir; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \

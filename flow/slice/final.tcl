@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-open_stage $build/9c_vt.odb 1
+open_stage $build/9d_hold.odb 1
 
 # PORT NET NAMES
 # The scan_out port buffers moved each port onto a new net and left the port's name on the driver's net, so the

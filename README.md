@@ -62,7 +62,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | command | what it does |
 |---|---|
 | `make ci` | the CI set: lock, design, bench, mutants and coverage of the top; the partition through global placement with its early checks and floorplan targets; the top's early checks on its synthesized netlist |
-| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`, and its threshold-voltage stage, `make slice-vt`) |
+| `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`, its threshold-voltage stage, `make slice-vt`, and its hold margin stage, `make slice-hold`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases; the partition's run goes on beside the top's build, the own checks follow the top's run (beside it the machine's 47 GB ran out), the output is in `build/logs`, and `SIGNOFF_ARGS=--release` applies the release bars (the command records figures only in a run without them) |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
