@@ -160,3 +160,23 @@ Started on 28 December at 05:38 in a clean checkout of commit 09aff10 (``build/`
 
   Setup +21.4 ps at SS, hold +11.1 ps at FF, routing with 0 violations, IR 0.52% (3.65 mV, estimate), 49.87 mW on the workload, as in the release runs of bc27ce9 and b8b3261.
 - Top, stage by stage: clock tree, after repair, setup +0.2 ps at SS and hold +20.1 ps at SS and +20.0 ps at FF; global route setup -12.4 ps at SS (TNS -35.6 ps), hold +24.6 and +16.4 ps, as in the release run of b8b3261.
+- Top, detailed route 70.5 min (2,401 markers); ECO 101 min (before: setup -75.5 ps at SS, hold -6.1 ps at FF; one clock pin buffered, 480 slew buffers, 40 cells resized, 26 hold buffers that reach the 20 ps margin; after the new route of every signal net, 0 violations, setup -35.6 ps at SS and hold +11.4 ps at SS and +1.7 ps at FF); threshold-voltage stage setup +10.4 ps at SS; final setup +10.4 ps at SS, hold +11.4 ps at SS and +1.7 ps at FF. Every figure repeats the release run of b8b3261. The GDS holds 228 cells with the partition's GDS.
+- Own checks in the release command, beside the top's sign-off run (11:22 to 12:29): ``make floorplan-final`` passes on both levels (top SLVT 2.0%, channels 10.03 um, chains of 2,656, 2,708, 2,659 and 2,607 flops, 3.7%); ``make scan-sim`` passes on both levels (31,368 shifts at the top); ``make scan-in-proof`` and ``make scan-enable-proof`` pass (10,630 SE pins and 8 partition ``scan_en`` pins, all behind ``u_scan_enable_gate``); ``make reset-crossings`` passes (13 endpoints on other clocks reached from ``rst_n``, 2 from ``hresetn``, each reset by its source); ``make xcheck`` passes on both levels; ``make shift-ir`` passes (partition 0.595%, top 0.940% of 0.7 V).
+- The top's ``signoff run signoff/llc_slice.toml -j 12 --release`` ran from 11:22 to 13:44 (8,529 s, the routing check last) and gave:
+
+  ::
+
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 14872, recorded as 15370 (within 0.02)
+            fail exceptions: 14, recorded as 15 (within 0.02)
+    SIGNOFF FAIL llc_slice (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+  Every other check passed: setup +10.4 ps at SS, hold +1.7 ps at FF, routing and DRC with 0 violations, IR 1.32% (9.27 mV) with VDD and VSS at the 520 points of each list that ``scripts/bump_sources.py`` writes, 415.69 mW on the workload. ``runs/signoff.csv`` still held the count of 15 exceptions of the design before the reset crossing entry was narrowed to the release of the two resets; the design now has 14. The figures of the ``exceptions`` check were recorded again with ``signoff run signoff/llc_slice.toml --only exceptions --record`` on the same build.
+- ``make flat-timing`` then began at 13:44. Its ``func`` and ``capture`` runs at FF fail hold by -1.0 ps (TNS -1.8 ps), from ``u_bank_5``'s ``ret_data`` registers into ``u_xbar.g_buffer[5].flit_0_here[236]_reg`` (-1.0 ps) and ``flit_1_here[65]_reg`` (-0.8 ps); the same paths read +3.1 and +1.7 ps through the partition's FF view, 2.5 to 4.1 ps better. The other endpoints of ``u_bank_5`` under 8 ps flat are three entries of ``u_snoop.g_queue[5]`` (+2.2, +4.5 and +7.1 ps). Setup at SS reads +5.5 ps (into ``u_bank_3``). The ECO had repaired these paths to its 20 ps margin, and its new route of every net took up to 18 ps of it back. The session ended before the ``shift`` runs and the hand-off. The top is taken on by the hold margin stage below.
+
+Hold margin stage
+-----------------
+
+``flow/slice/hold.tcl`` (``make slice-hold``) runs on the database of the threshold-voltage stage and the ECO's SPEF, and brings every endpoint under 8 ps of hold, at SS or FF, over that margin by flavour swaps alone, so that no wire changes: first the top's cells on the data path one flavour slower, then the top's cells on the capture clock path that the launch clock path does not share one flavour faster, each kept only when it raises its endpoint, lowers the sum of the shortfalls, and keeps setup at SS at 10 ps or at what it was. The margin is twice the largest error of the partition's FF view seen above. Before it was written, copies of the flat timing session with the swaps made by ``replace_cell`` read ``place30822`` from L to R as -1.0 to +2.2 ps on ``flit_0_here[236]_reg`` and ``clock_gate_trim39999`` from R to L as -0.8 to +4.9 ps on ``flit_1_here[65]_reg``, each with setup at SS unchanged at +5.5 ps.
+
+On the database of the release run of 09aff10 the stage found 5 endpoints under 8 ps (shortfall 17.9 ps), made 7 swaps on 5 cells in 7 trials (``place30822`` L to R; ``clock_gate_trim39999`` and ``clock_gate_trim40025`` R to L, then L to SL; ``clkbuf_3_0__f_clock_gate_clone_86_net`` and ``clock_gate_trim34716`` R to L), and left none under the margin. Setup reads +10.3 ps at SS and hold +11.4 ps at SS and +9.6 ps at FF, in func and with ``test_mode`` free; all 62,767 routed nets keep their wires. The stage took 108 s in the build of the next release run.

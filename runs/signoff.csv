@@ -5,8 +5,8 @@ llc_slice,bench_return_gbps,25.6
 llc_slice,cell_area_um2,8677.45
 llc_slice,core_area_um2,262943
 llc_slice,die_area_um2,265200
-llc_slice,excepted_endpoints,15370
-llc_slice,exceptions,15
+llc_slice,excepted_endpoints,14872
+llc_slice,exceptions,14
 llc_slice,hold_slack_ns,0.006966
 llc_slice,max_delays_ns,1.25
 llc_slice,period_ns,1.25
