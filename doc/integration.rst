@@ -269,7 +269,7 @@ The top is built on the final views of the signed-off partition, and its own tim
 Sign-off status
 ---------------
 
-The current design is not signed off. The spine's RTL, its constraints and the top's supply sources changed at commit 35b9caa (``runs/llc_slice_spine_fixes.rst``), and both levels are being built again and signed off by a release run from a clean checkout (``runs/release.rst``). The earlier sign-off (partition at commit 85623c2, top by the flow of commit 9598d39, both ``SIGNOFF PASS``, flat timing passing) was of the design before that commit. No item stands open in ``signoff/pending``. The figures through the SRAMs remain estimates (Estimates, above). The views of the release will come from that run's databases.
+The release of commit 20d712e is signed off: under the release bars ``signoff run`` gives ``SIGNOFF PASS`` on the partition and on the top, and the project's own checks, flat timing among them, pass on the final databases (``runs/release.rst``, Release run of commit 20d712e). Its design is that of commit 35b9caa, which changed the spine's RTL, its constraints and the top's supply sources (``runs/llc_slice_spine_fixes.rst``). No item stands open in ``signoff/pending``. The figures through the SRAMs remain estimates (Estimates, above). The views below are written from that run's final databases.
 
 The top has no Liberty view in shift. Its shift budgets count from the phase clocks, which are generated inside the slice, and a timing view keeps only clocks on ports. The chip times shift flat, from the netlists, the SPEF and the shift SDCs. Note that in shift the kit's clock gate (``ICGx1_ASAP7_75t_R``) has its rising ``CLK`` to ``GCLK`` arc conditioned on its enables, and OpenSTA drops it once the test enable is held high, so that the registers behind a clock gate get no rising clock. Our flat timing and the partition's shift views read copies of the kit's SEQ Liberty without that condition (``make icg-liberty``), and a chip team that times shift with OpenSTA needs the same.
 

@@ -70,4 +70,4 @@ The bench's ``resets`` run, which asserts each reset alone in every ``hclk`` cyc
 Supply sources
 --------------
 
-The ``[power]`` source lists of ``signoff/llc_slice.toml`` were written for a die 380 um high, on which the top row of bumps overhung the edge and its last points were pulled 1 um inside. On the 408 um die no bump overhangs, and ``scripts/bump_sources.py`` gives 520 points per rail. Twelve VDD and fourteen VSS points moved from y 379 to y 382. The lists were written again by the script, and both comments now say that every bump lies inside the die. The top's IR drop on these sources comes from the sign-off run of the rebuilt top.
+The ``[power]`` source lists of ``signoff/llc_slice.toml`` were written for a die 380 um high, on which the top row of bumps overhung the edge and its last points were pulled 1 um inside. On the 408 um die no bump overhangs, and ``scripts/bump_sources.py`` gives 520 points per rail. Twelve VDD and fourteen VSS points moved from y 379 to y 382. The lists were written again by the script, and both comments now say that every bump lies inside the die. On these sources the top's sign-off run in the release run of commit 20d712e gives 1.32% VDD (9.27 mV at ``u_bank_2``) and 1.31% VSS (9.18 mV at ``u_bank_5``), against 1.6% (estimates; ``runs/release.rst``, Release run of commit 20d712e).

@@ -180,3 +180,40 @@ Hold margin stage
 ``flow/slice/hold.tcl`` (``make slice-hold``) runs on the database of the threshold-voltage stage and the ECO's SPEF, and brings every endpoint under 8 ps of hold, at SS or FF, over that margin by flavour swaps alone, so that no wire changes: first the top's cells on the data path one flavour slower, then the top's cells on the capture clock path that the launch clock path does not share one flavour faster, each kept only when it raises its endpoint, lowers the sum of the shortfalls, and keeps setup at SS at 10 ps or at what it was. The margin is twice the largest error of the partition's FF view seen above. Before it was written, copies of the flat timing session with the swaps made by ``replace_cell`` read ``place30822`` from L to R as -1.0 to +2.2 ps on ``flit_0_here[236]_reg`` and ``clock_gate_trim39999`` from R to L as -0.8 to +4.9 ps on ``flit_1_here[65]_reg``, each with setup at SS unchanged at +5.5 ps.
 
 On the database of the release run of 09aff10 the stage found 5 endpoints under 8 ps (shortfall 17.9 ps), made 7 swaps on 5 cells in 7 trials (``place30822`` L to R; ``clock_gate_trim39999`` and ``clock_gate_trim40025`` R to L, then L to SL; ``clkbuf_3_0__f_clock_gate_clone_86_net`` and ``clock_gate_trim34716`` R to L), and left none under the margin. Setup reads +10.3 ps at SS and hold +11.4 ps at SS and +9.6 ps at FF, in func and with ``test_mode`` free; all 62,767 routed nets keep their wires. The stage took 108 s in the build of the next release run.
+
+Release run of commit 20d712e
+-----------------------------
+
+Started on 28 December at 16:46 with ``nice -n 5 make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=11`` in the checkout and build folder of the release run of 09aff10, at commit 20d712e, which adds the hold margin stage and the record of 14 exceptions. The stages are redone when their inputs' content changes: the partition's stages and the top's up to the threshold-voltage stage were kept; the top's hold margin stage, final stage and GDS had been run in the same folder from the same files before the commit (16:30 to 16:45). The partition's clock pin ECO ran again, since its database keeps the date of the database that it copies when it has nothing to change, and gave the same database.
+
+- Top, hold margin stage: the 7 swaps above; final setup +10.3 ps at SS, TNS 0, hold +17.4 ps at SS and +9.6 ps at FF (the flow's own extraction). The GDS holds 230 cells with the partition's GDS.
+- The partition's ``signoff run signoff/llc_subbank.toml -j 4 --release``, from 16:46, beside the top's run:
+
+  ::
+
+    SIGNOFF PASS llc_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Setup +21.4 ps at SS (``wb_grant`` to the enable of ``u_dpath.u_wb_gate.u_icg``), hold +11.1 ps at FF, routing with 0 violations and 0 opens of 43,671 nets, IR 0.48% VDD and 0.52% VSS (estimate), 49.87 mW on the workload.
+- The top's ``signoff run signoff/llc_slice.toml -j 11 --release``, from 16:46 to 19:10 (8,666 s):
+
+  ::
+
+    SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Setup +10.3 ps at SS (``u_wbchain.select_first[0]_reg`` to ``mem_wb_data[9]_reg``), hold +24.0 ps at SS and +9.6 ps at FF (``u_bank_5/ret_data[2]`` into ``u_xbar.g_buffer[5].flit_0_here[2]_reg``) in func and capture; shift setup +612.7 ps at SS and hold +13.2 ps at FF. Routing 0 violations and 0 opens of 62,830 nets; IR 1.32% VDD (9.27 mV at ``u_bank_2``) and 1.31% VSS (estimates) from the 520 points per rail of ``scripts/bump_sources.py``; clock pin slew 43.2 ps at TT; port registers within 35.7 ps of their mean at SS; worst slew 0.310 ns at SS; 415.69 mW on the workload; 14 exceptions over 14,872 endpoints, as recorded.
+- Own checks in the release command, beside the top's run: ``make floorplan-final`` passes on both levels (top SLVT 1,131 of 56,967 logic cells, 2.0%; partition utilization 56.7%, SLVT 6.2%; chains 0.0% and 3.7%); ``make scan-sim`` passes on both levels; ``make scan-in-proof``, ``make scan-enable-proof`` and ``make reset-crossings`` pass with the figures of the run of 09aff10; ``make xcheck`` passes on both levels; ``make shift-ir`` passes (partition 0.595%, top 0.940% of 0.7 V, estimates).
+- ``make cell-kinds`` on the final databases, beside the sign-off runs: the top 22,790 logic cells, 10,680 flops and latches, 2,421 clock tree cells, 12,091 repeaters, 7,849 hold buffers; the partition 21,963 logic cells, 6,456 flops, 1,000 clock tree cells, 4,408 repeaters, 2,514 hold buffers.
+- ``make flat-timing`` after both sign-off runs (19:11 to 19:45):
+
+  ::
+
+    func    ss    setup WNS      5.5 TNS        0.0  hold WNS     32.7 TNS        0.0  boundary hold     32.7  unannotated    0    522 s  PASS
+    func    ff    setup WNS        - TNS          -  hold WNS      5.8 TNS        0.0  boundary hold      5.8  unannotated    0    461 s  PASS
+    capture ss    setup WNS      5.5 TNS        0.0  hold WNS     32.7 TNS        0.0  boundary hold     32.7  unannotated    0    495 s  PASS
+    capture ff    setup WNS        - TNS          -  hold WNS      5.8 TNS        0.0  boundary hold      5.8  unannotated    0    434 s  PASS
+    shift   ss    setup WNS    724.3 TNS        0.0  hold WNS     37.9 TNS        0.0  boundary hold     87.9  unannotated    0    847 s  PASS
+    shift   ff    setup WNS        - TNS          -  hold WNS     10.5 TNS        0.0  boundary hold     10.5  unannotated    0    763 s  PASS
+    FLAT TIMING PASS: 6 runs, no negative slack, every net annotated
+
+  Every phase crossing holds (10.5 ps at FF within phase 0, over 2 ns between phases). Hold at FF out of ``u_bank_5`` is +5.8 ps on ``flit_0_here[236]_reg`` (-1.0 ps before the hold margin stage) and +7.7 ps on ``flit_1_here[65]_reg`` (-0.8 ps before); the worst flat hold is 3.8 ps under the view's +9.6 ps.
+- ``make slice-route-picture`` and ``make subbank-route-picture`` drew ``runs/llc_slice_route.png`` and ``runs/llc_subbank_route.png`` from the final GDS of this run.

@@ -8,38 +8,38 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 ## Status
 
-The current design is not signed off. Commit 35b9caa changed the spine (runs/llc_slice_spine_fixes.rst): `scan_en` now reaches every unit and partition only through its AND with `test_mode`, each synchronized reset passes one flop on the other clock before it steers registers that it does not reset, and the constraints and the top's supply sources changed with them. The partition's RTL did not change. Both levels are being built again and signed off by the release run of commit b8b3261 from a clean checkout (runs/release.rst, Release run of commit b8b3261). Its partition repeats every figure of the previous release's partition, and its `signoff run --release` gives `SIGNOFF PASS` with 29 checks (setup +21.4 ps at SS, hold +11.1 ps at FF). Its top is built to GDS, with setup +10.4 ps at SS and hold +1.7 ps at FF in the flow's own extraction. The top's sign-off run, the own checks on the final databases, flat timing and the hand-off are still to come.
+The release of commit 20d712e is signed off (runs/release.rst, Release run of commit 20d712e). It was built by `make signoff SIGNOFF_ARGS=--release` in the build folder that the release run of commit 09aff10 began empty: the stages whose inputs' content is the same at both commits were kept from that run, and the top's hold margin stage, final stage and GDS, both sign-off runs and every own check ran at 20d712e. Under the release bars `signoff run` gives `SIGNOFF PASS` on the partition (29 checks) and on the top (30 checks), and the project's own checks on the final databases pass: flat timing in every mode, scan shift, the scan input and scan enable proofs, the reset crossings, four-state reset simulation, shift IR and the floorplan checks. The design is that of commit 35b9caa, which changed the spine (runs/llc_slice_spine_fixes.rst): `scan_en` reaches every unit and partition only through its AND with `test_mode`, each synchronized reset passes one flop on the other clock before it steers registers that it does not reset, and the constraints and the top's supply sources changed with them. The top's flow gained a hold margin stage at commit 7424de1, after flat timing failed hold at FF by 1.0 ps on the top of the release run of 09aff10.
 
-The sign-off figures in the table below are those of the design before commit 35b9caa, from the runs and flows named there: the partition's whole sign-off run gave `SIGNOFF PASS` at commit 85623c2, and the top, built by the flow of commit 9598d39 on the partition's views of commit b356e20, gave `SIGNOFF PASS` with 29 checks and passed flat timing in every mode (runs/llc_slice_signoff.rst, Seventh sign-off run). That top has both faults that commit 35b9caa mends. No release has been made. Earlier release builds found four faults of the flow, all mended since (runs/release.rst).
+The figures below are of that release run unless the run column names another. Earlier release builds found four faults of the flow, all mended since (runs/release.rst).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +13.5 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +9.5 ps at FF, every mode | `signoff run signoff/llc_subbank.toml`, runs/llc_subbank_route.rst (Rebuild at 150 x 144 um) | 85623c2 |
-| core clock at SS, top | as above | setup +11.2 ps at SS, hold +7.0 ps at SS and +9.0 ps at FF in func and capture; shift setup +614.6 ps, hold +18.8 ps at FF; `SIGNOFF PASS` | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Seventh sign-off run) | 9598d39 |
-| flat timing across the hierarchy | as above, hold across every phase crossing | passes in all six runs: func and capture setup +9.8 ps at SS (into `u_bank_3`), hold +7.1 ps at FF (out of `u_bank_5`); shift setup +710.1 ps, hold +9.5 ps at FF; every phase crossing holds | `make flat-timing`, runs/llc_slice_signoff.rst (Flat timing on the top rebuilt on the new views) | 9598d39 |
-| routing | no marker | partition 0 markers, 0 opens; top 0 violations, 0 opens of 61,611 nets | `signoff run` on both levels | 85623c2, 9598d39 |
-| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 45.9 ps at most, port registers within 34.9 ps of their mean at SS; top 37.7 ps at most, port registers within 36.1 ps of their mean at SS | `signoff run` on both levels | 85623c2, 9598d39 |
-| partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml` | 85623c2 |
-| slew | 0.32 ns | partition 0 pins over (worst 0.289 ns at FF); top 0 pins over (worst 0.302 ns at FF, `u_intake.g_buffer[1].u_buffer.g_entry[2].entry[18]_reg/SE`) | `signoff run` on both levels | 85623c2, 9598d39 |
-| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.612% partition, 0.777% top (window 3, on the spine's south edge), 1.389% VDD and 1.376% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir`, runs/llc_slice_signoff.rst (Own checks on the top rebuilt on the new views) | 85623c2, 9598d39 |
-| top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.33% VDD, 1.31% VSS from the bumps of `[power]`, the partitions at their own run's 49.86 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst (Seventh sign-off run) | 9598d39 |
-| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run`, `size` | 85623c2, 9598d39 |
-| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` (CI) | b8b3261 |
-| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` (CI) | b8b3261 |
-| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` (CI) | b8b3261 |
-| partition cells | about 28,000 | 31,460 at synthesis, 36,542 routed (21,963 logic, 6,456 flops, 1,000 clock tree, 4,396 repeaters, 2,559 hold buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make cell-kinds` | 85623c2 |
-| spine cells | about 16,000 at synthesis | 36,179 at synthesis, 55,756 routed (22,769 logic, 10,678 flops and latches, 2,526 clock tree, 12,551 repeaters, 6,073 hold buffers) | `make slice-synth`, `make cell-kinds` | 9598d39 |
-| SLVT share | at most 32% of cells | partition 6.4%, top 1.3% of logic cells | `make floorplan-final` | 85623c2, 9598d39 |
-| partition utilization | at least 53% | 56.8% routed, in 150 x 144 um | `make floorplan-final` | 85623c2 |
-| channels | at most 12 um | 10.03 um | `make floorplan-final` | 9598d39 |
-| scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% (2,607 to 2,708 flops) | `make floorplan-final` | 85623c2, 9598d39 |
-| global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-global-route` | 85623c2, 9598d39 |
-| RTL line and branch coverage | at least 90% | 99.5% and 99.2% | `signoff run ... --only coverage` (CI) | b8b3261 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 | `signoff run ... --only mutants` (CI) | b8b3261 |
-| no control output unknown after reset | four-state simulation | passed on both final databases (the partition's in an earlier run on the same database) | `make xcheck` | 85623c2, 9598d39 |
-| scan shift through every chain | lengths as the chain maps | passed on both final databases (the partition's in an earlier run on the same database); slice chains of 15,566, 15,620, 15,571 and 15,519 bits | `make scan-sim` | 85623c2, 9598d39 |
+| core clock at SS, partition | 1.25 ns, setup and hold met in every mode | setup +21.4 ps at SS (`wb_grant` to the enable of `u_dpath.u_wb_gate.u_icg`), hold +11.1 ps at FF, every mode | `signoff run signoff/llc_subbank.toml --release` | 20d712e |
+| core clock at SS, top | as above | setup +10.3 ps at SS (`u_wbchain.select_first[0]_reg` to `mem_wb_data[9]_reg`), hold +24.0 ps at SS and +9.6 ps at FF in func and capture; shift setup +612.7 ps, hold +13.2 ps at FF; `SIGNOFF PASS` | `signoff run signoff/llc_slice.toml --release` | 20d712e |
+| flat timing across the hierarchy | as above, hold across every phase crossing | passes in all six runs: func and capture setup +5.5 ps at SS (into `u_bank_3`), hold +5.8 ps at FF (out of `u_bank_5`); shift setup +724.3 ps, hold +10.5 ps at FF; every phase crossing holds | `make flat-timing` | 20d712e |
+| routing | no marker | partition 0 violations, 0 opens of 43,671 nets; top 0 violations, 0 opens of 62,830 nets | `signoff run --release` on both levels | 20d712e |
+| clock tree | clock pin slew at most 60 ps at TT; registers on ports within 5% of the period of their mean arrival | partition 41.1 ps at most, port registers within 34.5 ps of their mean at SS; top 43.2 ps at most, port registers within 35.7 ps of their mean at SS | `signoff run --release` on both levels | 20d712e |
+| partition static IR drop | 0.8% of the supply, the partition's share | 0.48% VDD, 0.52% VSS at `u_tag_ram_2` (estimate, macros at the specification's power) | `signoff run signoff/llc_subbank.toml --release` | 20d712e |
+| slew | 0.32 ns | partition 0 pins over (worst 0.304 ns at FF); top 0 pins over (worst 0.310 ns at SS, `wire20626/A`) | `signoff run --release` on both levels | 20d712e |
+| shift IR per 2 ns window, 1.25 times | 0.8% partition, 1.6% top, 3% both | 0.595% partition, 0.940% top (window 0, on the spine's south edge), 1.534% VDD and 1.522% VSS added (estimates, the SRAMs at the specification's power) | `make shift-ir` | 20d712e |
+| top static IR drop | 1.6% of the supply, the top's share; 3% with the partition's | 1.32% VDD, 1.31% VSS from the 520 bump points per rail of `[power]`, the partitions at their own run's 49.87 mW; 1.81% VDD and 1.83% VSS with the partition's 0.48% and 0.52% (estimates) | `signoff run signoff/llc_slice.toml --release` | 20d712e |
+| outline | partition at most 21,600 um2, slice at most 265,200 um2 | partition 150 x 144 um (21,600 um2); slice 650 x 408 um (265,200 um2) | `signoff run --release`, `size` | 20d712e |
+| hit latency | at most 8 cycles | 7 cycles | slice bench, `+test=latency` (CI, and `bench` in `signoff run --release`) | 20d712e |
+| return bandwidth | at least 25.6 GB/s | 25.600 GB/s (no empty flit slot in 6,000 cycles) | slice bench, `+test=workload` (CI, and `bench` in `signoff run --release`) | 20d712e |
+| request acceptance | one a clock | 16 requests in 16 cycles | slice bench, `+test=latency` (CI, and `bench` in `signoff run --release`) | 20d712e |
+| partition cells | about 28,000 | 31,461 at synthesis, 36,518 routed (21,963 logic, 6,456 flops, 1,000 clock tree, 4,408 repeaters, 2,514 hold buffers) at `CANDIDATES = 16` | `make subbank-synth`, `make cell-kinds` | 20d712e |
+| spine cells | about 16,000 at synthesis | 36,154 at synthesis, 56,975 routed (22,790 logic, 10,680 flops and latches, 2,421 clock tree, 12,091 repeaters, 7,849 hold buffers) | `make slice-synth`, `make cell-kinds` | 20d712e |
+| SLVT share | at most 32% of cells | partition 6.2%, top 2.0% of logic cells | `make floorplan-final` | 20d712e |
+| partition utilization | at least 53% | 56.7% routed, in 150 x 144 um | `make floorplan-final` | 20d712e |
+| channels | at most 12 um | 10.03 um | `make floorplan-final` | 20d712e |
+| scan chains | four per level, balanced within 5% | partition 0.0% (4 x 1,614), top 3.7% (2,607 to 2,708 flops) | `make floorplan-final` | 20d712e |
+| global route overflow | zero | 0 at both levels | `make subbank-groute`, `make slice-global-route` | 20d712e |
+| RTL line and branch coverage | at least 90% | 99.5% and 99.2% | `signoff run ... --only coverage` (CI), `signoff run --release` | 20d712e |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 | `signoff run ... --only mutants` (CI), `signoff run --release` | 20d712e |
+| no control output unknown after reset | four-state simulation | passed on both final databases | `make xcheck` | 20d712e |
+| scan shift through every chain | lengths as the chain maps | passed on both final databases; slice chains of 15,568, 15,620, 15,571 and 15,519 bits | `make scan-sim` | 20d712e |
 
-Figures through the SRAM macros rest on their typical-only timing views and are estimates. The commit column names the commit whose flow built the database behind the figure, or whose RTL and bench CI ran; the layout figures are of the design before commit 35b9caa. The partition's own checks ran with the scripts of aedc292, the top's with those of 1a719c8.
+Figures through the SRAM macros rest on their typical-only timing views and are estimates. The commit column names the commit at which the release run made the figure, or whose RTL and bench CI ran.
 
 ## RTL freeze
 
@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 |---|---|
 | `make ci` | the CI set: lock, design, bench, mutants and coverage of the top; the partition through global placement with its early checks and floorplan targets; the top's early checks on its synthesized netlist |
 | `make subbank-views`, `make slice-final` | the partition to GDS (with its ECO, `make subbank-eco`, its threshold-voltage stage, `make subbank-vt`, and its clock pin ECO, `make subbank-clock-eco`) and its views for the top; the top to GDS (with its ECO, `make slice-eco`, its threshold-voltage stage, `make slice-vt`, and its hold margin stage, `make slice-hold`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases; the partition's run goes on beside the top's build, the own checks follow the top's run (beside it the machine's 47 GB ran out), the output is in `build/logs`, and `SIGNOFF_ARGS=--release` applies the release bars (the command records figures only in a run without them) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final databases; the partition's run goes on beside the top's build, the top's run starts once the top's GDS is written, the own checks that need little memory go on beside it, and flat timing and the hand-off follow both runs (beside the top's run the machine's 47 GB ran out with flat timing), the output is in `build/logs`, and `SIGNOFF_ARGS=--release` applies the release bars (the command records figures only in a run without them) |
 | `make scan-sim`, `make xcheck` | gate-level scan shift through every chain; four-state reset simulation |
 | `make scan-in-proof` | the netlist proof behind the false paths into the partitions' scan inputs |
 | `make scan-enable-proof` | the netlist proof that every SE pin of the top and every partition's `scan_en` take `u_scan_enable_gate`, the AND of `scan_en` and `test_mode`; the shift-mode false paths to the D pins of the top's scan flops and, with `scan-in-proof`, the false paths into the partitions' scan inputs rest on it |
