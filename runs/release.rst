@@ -217,3 +217,12 @@ Started on 28 December at 16:46 with ``nice -n 5 make signoff SIGNOFF_ARGS=--rel
 
   Every phase crossing holds (10.5 ps at FF within phase 0, over 2 ns between phases). Hold at FF out of ``u_bank_5`` is +5.8 ps on ``flit_0_here[236]_reg`` (-1.0 ps before the hold margin stage) and +7.7 ps on ``flit_1_here[65]_reg`` (-0.8 ps before); the worst flat hold is 3.8 ps under the view's +9.6 ps.
 - ``make slice-route-picture`` and ``make subbank-route-picture`` drew ``runs/llc_slice_route.png`` and ``runs/llc_subbank_route.png`` from the final GDS of this run.
+- ``make handoff`` (19:45 to 19:58) wrote 16 views of each level to ``build/handoff`` from the final databases, and the release command ended:
+
+  ::
+
+    SIGNOFF PASS llc_subbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: every step passed
+
+- ``bash .ci/run`` in a clean clone of commit 20d712e, with an empty ``HOME``, passed in about 25 minutes, beside the hand-off.
