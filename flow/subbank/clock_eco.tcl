@@ -94,7 +94,10 @@ if {$moves} {
   # extract_parasitics above took every patch out of the wires in this session's database (72,247 in a build
   # whose ECO needed no move, whose final then broke sign-off's routing rules at 23,571 places, 17,302 of them on
   # minimum area). With no move, the stage's database is therefore its input, copied unchanged.
+  # The copy keeps its source's date, which is older than this stage's stamp, so make would run the stage again
+  # on every call; it takes the time of the copy instead.
   file copy -force $build/6_3_vt.odb $build/6_4_clock.odb
+  file mtime $build/6_4_clock.odb [clock seconds]
   puts "clock_eco: no pin moved, so $build/6_4_clock.odb is a copy of $build/6_3_vt.odb"
 }
 
