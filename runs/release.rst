@@ -184,7 +184,7 @@ On the database of the release run of 09aff10 the stage found 5 endpoints under 
 Release run of commit 20d712e
 -----------------------------
 
-Started on 28 December at 16:46 with ``nice -n 5 make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=11`` in the checkout and build folder of the release run of 09aff10, at commit 20d712e, which adds the hold margin stage and the record of 14 exceptions. The stages are redone when their inputs' content changes: the partition's stages and the top's up to the threshold-voltage stage were kept; the top's hold margin stage, final stage and GDS had been run in the same folder from the same files before the commit (16:30 to 16:45). The partition's clock pin ECO ran again, since its database keeps the date of the database that it copies when it has nothing to change, and gave the same database.
+Started on 28 December at 16:46 with ``nice -n 5 make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=11`` in the checkout and build folder of the release run of 09aff10, at commit 20d712e, which adds the hold margin stage and the record of 14 exceptions. The stages are redone when their inputs' content changes: the partition's stages and the top's up to the threshold-voltage stage were kept; the top's hold margin stage, final stage and GDS had been run in the same folder from the same files before the commit (16:30 to 16:45). The partition's clock pin ECO ran again, since its database kept the date of the database that it copies when it has nothing to change, and gave the same database; commit 609c787 gives the copy the time of the stage, and a make run on it afterwards in this folder ran the stage once, wrote the same database and then found it and the partition's final stage up to date.
 
 - Top, hold margin stage: the 7 swaps above; final setup +10.3 ps at SS, TNS 0, hold +17.4 ps at SS and +9.6 ps at FF (the flow's own extraction). The GDS holds 230 cells with the partition's GDS.
 - The partition's ``signoff run signoff/llc_subbank.toml -j 4 --release``, from 16:46, beside the top's run:

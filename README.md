@@ -10,7 +10,7 @@ The specification is in [doc/](doc/plan.rst): the ports and registers in `doc/in
 
 The release of commit 20d712e is signed off (runs/release.rst, Release run of commit 20d712e). It was built by `make signoff SIGNOFF_ARGS=--release` in the build folder that the release run of commit 09aff10 began empty: the stages whose inputs' content is the same at both commits were kept from that run, and the top's hold margin stage, final stage and GDS, both sign-off runs and every own check ran at 20d712e. Under the release bars `signoff run` gives `SIGNOFF PASS` on the partition (29 checks) and on the top (30 checks), and the project's own checks on the final databases pass: flat timing in every mode, scan shift, the scan input and scan enable proofs, the reset crossings, four-state reset simulation, shift IR and the floorplan checks. The design is that of commit 35b9caa, which changed the spine (runs/llc_slice_spine_fixes.rst): `scan_en` reaches every unit and partition only through its AND with `test_mode`, each synchronized reset passes one flop on the other clock before it steers registers that it does not reset, and the constraints and the top's supply sources changed with them. The top's flow gained a hold margin stage at commit 7424de1, after flat timing failed hold at FF by 1.0 ps on the top of the release run of 09aff10.
 
-The figures below are of that release run unless the run column names another. Earlier release builds found four faults of the flow, all mended since (runs/release.rst).
+The commits after 20d712e change documents, and at 609c787 the date that the partition's clock pin ECO gives the database that it copies, which leaves every database the same. The figures below are of that release run unless the run column names another. Earlier release builds found four faults of the flow, all mended since (runs/release.rst).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
